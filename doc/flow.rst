@@ -51,7 +51,7 @@ Stages
    * - ``global_route``
      - ``flow/global_route.tcl``, ``flow/hold_area.tcl``
      - ``global_route.odb``, ``clock_tree_global_route.txt``, ``hold_area.txt``
-     - global routing and repair on its parasitics
+     - global routing, design-rule, setup and hold repair on its parasitics
    * - ``route``
      - ``flow/detail_route.tcl``
      - ``route.odb``
@@ -126,7 +126,7 @@ Yosys and OpenROAD source it. The main values are these.
      - 24
      - set in the flow only, so that repair builds trees for wide nets
    * - routing layers
-     - M2 to M7, upper clock nets M6 and M7
+     - M2 to M7, clock nets M4 to M7
      - M8 and M9 carry only power
 
 Outline
@@ -189,7 +189,7 @@ Power grid
      - rails
    * - M5
      - 0.120
-     - 10.8
+     - 10.8, two sets 5.376 apart
      - straps; over the memories every 4.32 um to reach their M4 pins
    * - M6
      - 0.288
@@ -203,6 +203,11 @@ Power grid
      - 1.600
      - 21.6
      - mesh; M9 carries the block's supply pins
+
+M5 has two sets of straps, 5.376 um (112 tracks) apart. With one set every
+10.8 um, rows that end at a memory's halo were fed along their rails from up
+to 10.8 um away, and the clock buffers placed there read 3.65% of static drop
+(run 08).
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, because the default via arrays break the cut spacing
@@ -224,7 +229,9 @@ stripe of the die walked as a snake through bands of 10 um. ``SDFHx1`` has only
 chain's clock, length and ends. Once the clock tree stands, each chain is
 walked again, one leaf clock net after another from the latest arrival to the
 earliest (``flow/scan_reorder.tcl``), which halved the hold buffers
-(``runs/03_scan_reorder.rst``).
+(``runs/03_scan_reorder.rst``). The new first flop of a chain takes the net
+that fed the old one, behind the port's buffer; in runs 07 and 08 it took
+the port's own net, and seven ``scan_in`` ports were left without a buffer.
 
 Clock tree
 ~~~~~~~~~~
@@ -237,7 +244,9 @@ strip, each at mid-height in the channel west of the tile's table copy. A
 shared spine net put about 70 ps of wire ahead of the far taps. Every sink
 of ``clk`` moves to the tap of the tile it sits in, and each tile's gate (and
 the west strip's) is moved onto its tap. The trunk and spine nets carry a
-rule of double width and spacing. Clock nets route on M4 to M7
+rule of double spacing at default width. At double width the router left 57
+Rect Only markers where a wide wire met a via or a default-width stub (the
+kit's RECTONLY rule on M2 to M7, run 06). Clock nets route on M4 to M7
 (``clock_layers``); with M6 and M7 alone every leaf net climbed to M6 and
 global routing overflowed. Clock wires are estimated on M6. The router is not
 told to keep the trunk on M7 and the spine on M6, so that part of the plan is
@@ -267,14 +276,39 @@ afterwards at the slow corner, late, in two steps:
   the database directly, since ``insert_buffer`` takes about 0.1 s a call at
   this size.
 
+Clock drivers are then sized by the slew at their sinks. Every leaf gate
+and tree buffer whose worst sink reads more than ``clock_slew_target`` (64
+ps at the slow corner, about 52 ps at the typical one) goes one size up, for
+up to three rounds. Leaf nets route on M4 and M5, so their wires are
+estimated as M4 for this step. In run 08, 46 leaf gates of 16 registers
+spread over a tile reached 71 ps at the typical corner against 60. The step
+runs here on placement estimates, since resizing at global route stopped the
+parasitics estimator (``EST-0104``).
+
 The memories are taken off the clock before the tree is built, since the
 tree builder would give them a macro tree of their own. Afterwards each one
 gets a buffer beside its clock pin, fed from its gate, and then a delay chain
 until it leads the mean of its tile's registers by ``memory_clock_lead``
 (20 ps). Hung on a leaf buffer of the tree instead, a memory arrived up to
 100 ps late, because of its clock pin load. The SDC is then read again with
-``clock_tree_built`` set, and setup and hold are repaired, hold with
-``HB1xp67`` released.
+``clock_tree_built`` set, the reordered chains get design-rule repair, and
+setup and hold are repaired, hold with ``HB1xp67`` released.
+
+Hold repair before routing aims ``memory_hold_margin`` (20 ps) above the
+memories' own 50 ps, as a hold uncertainty on their clock pins that only the
+flow sets. Routed, their clock pins arrived up to 20 ps later against their
+tile's registers than the estimate, and their write inputs missed hold
+(run 08).
+
+Global routing
+~~~~~~~~~~~~~~
+
+Design rules are repaired on the global route's parasitics with a margin of
+20% on slew and 10% on capacitance, since the earlier repairs run on
+placement estimates, and routed slew at the slow corner exceeded the limit
+at 135 pins (run 08). Setup and hold repair follow. The cells that
+legalization then moves have their nets routed again between
+``global_route -start_incremental`` and ``-end_incremental``.
 
 ``flow/clock_arrivals.tcl`` measures the tree. It takes the late arrival of
 the rising edge at the slow corner at every flop and memory clock pin of

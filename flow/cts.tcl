@@ -359,12 +359,52 @@ read_constraints
 estimate_parasitics -placement
 report_clock_arrivals $build_dir/clock_tree_balanced.txt tile_of
 
+# clock drivers one size up while a sink's slew is over the target; the
+# leaf gates with 16 registers spread over a tile were the worst (run 08).
+# Leaf nets route on M4 and M5, so their wires are estimated as M4 here.
+# Resized at global route, the estimator stopped (EST-0104).
+set_wire_rc -clock -layer M4
+set clock_sizes [dict create]
+foreach ladder [list {ICGx2 ICGx3 ICGx4 ICGx5} {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}] {
+  foreach small [lrange $ladder 0 end-1] large [lrange $ladder 1 end] {
+    foreach vt $vt_tags { dict set clock_sizes ${small}_ASAP7_75t_$vt ${large}_ASAP7_75t_$vt }
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_sizes $master] || [regexp {^clock_(root|spine|tap)} [$inst getName]]} continue
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $clock_slew_target} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $clock_sizes $master]] 0]
+    incr resized
+  }
+  puts "clock slew round $round: $resized drivers sized up"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
 # chains walk leaf clock nets from late to early before hold repair
 reorder_scan_chains [expr {$scan_chains_clk + $scan_chains_hclk}] $build_dir/scan_reorder.txt
 estimate_parasitics -placement
 
+# the reordered chains leave long shift wires
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 repair_timing -setup -repair_tns 100
 unset_dont_use $hold_cell
+set_memory_hold_margin
 # the buffer cap counts instances; the area share is reported after routing
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"

@@ -12,16 +12,21 @@ set_macro_extension 2
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 repair_timing -setup -repair_tns 100
 # scan shift pairs on different branches make most of the hold misses; the
 # buffer cap counts instances, the area share is reported after routing
+set_memory_hold_margin
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
 }
-detailed_placement
-global_connect
+# the nets of cells that legalization moves are routed again
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_after_repair.rpt
+global_connect
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

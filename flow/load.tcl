@@ -32,6 +32,14 @@ proc read_constraints {} {
   set_max_fanout $::max_fanout [current_design]
 }
 
+# hold repair before routing aims this far above the memories' own hold
+# time: routed, their clock pins arrived up to 20 ps later against their
+# tile's registers than estimated (run 08)
+proc set_memory_hold_margin {} {
+  set memories [get_cells -filter "ref_name =~ fakeram*" *]
+  set_clock_uncertainty -hold $::memory_hold_margin [get_pins -of_objects $memories -filter "name == clk"]
+}
+
 proc set_parasitics {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }

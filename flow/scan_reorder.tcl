@@ -101,10 +101,11 @@ proc reorder_scan_chains {chain_count report} {
       lappend ordered {*}[lindex $group 2]
     }
 
-    set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set out_iterm [scan_out_input $block $index]
 
-    set previous $port_net
+    # the new head takes the net behind the port's buffers, which fed the
+    # old head; the port's own net would leave it unbuffered
+    set previous [[[lindex $members 0] findITerm SI] getNet]
     foreach flop $ordered {
       set si [$flop findITerm SI]
       $si disconnect

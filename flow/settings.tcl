@@ -69,9 +69,13 @@ set tap_distance 25
 set scan_chains_clk 15
 set scan_chains_hclk 1
 
-# power grid: layer {width spacing pitch offset}
+# power grid: layer width spacing pitch offset. M5 has two sets 5.376 um
+# (112 tracks) apart: at 10.8 um alone, rows that end at a memory's halo
+# were fed from up to 10.8 um along the rails, and the clock buffers there
+# dropped 3.65% (run 08)
 set grid_straps {
   M5 {0.120 0.072 10.8 2.16}
+  M5 {0.120 0.072 10.8 7.536}
   M6 {0.288 0.096 10.8 2.16}
   M7 {0.544 0.128 21.6 4.32}
   M8 {1.600 0.400 21.6 4.32}
@@ -105,6 +109,14 @@ set balance_window 20
 set balance_step 24
 # hold buffers may reach this share of the instances
 set hold_buffer_percent 25
+set memory_hold_margin 20
+# design repair after the tree keeps this share (percent) inside the slew
+# and capacitance limits, for the routed wires
+set slew_margin 20
+set cap_margin 10
+# clock drivers are sized up until their sinks' slew at the slow corner
+# is within this (ps); 60 ps at the typical corner is about 73 here
+set clock_slew_target 64
 # memory clock pins lead the mean of their tile's registers by this much
 set memory_clock_lead 20
 
