@@ -260,7 +260,15 @@ sized up to ``ICGx5`` and drive three buffers in turn: one for the
 registers, one for the small leaf gates and one for the large ones. A leaf
 gate with at most 32 registers drives them without a tree, sized ``ICGx2``
 to ``ICGx4`` by its load, because a tree of its own put two buffers behind
-every gate. The tree builder then builds the local trees below these
+every gate. A leaf gate whose registers spread over ``leaf_split_span`` (30
+um, width plus height) or more is first copied, and each copy, placed at the
+centre of its part, drives one part of the registers; the parts are halves
+along the longer side, halved again until each is narrower. In run 08 every
+``ICGx3`` with such a spread gave its registers over 70 ps of slew at the
+slow corner, and none with less. A buffer for each part instead added a
+level, and the balancing then raised the whole tree's insertion by 26 ps
+(run 09). The copies keep the gate's clock, enable and test enable, so the
+netlist stays equal to the synthesized one. The tree builder then builds the local trees below these
 buffers, below the large leaf gates and on ``hclk``.
 
 The tree builder balances each net on its own, so the branches are balanced

@@ -144,6 +144,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a leaf gate whose registers spread over leaf_split_span or more is cloned,
+# and each copy drives one part of them, split in halves until each part is
+# narrower. In run 08 every ICGx3 with such a spread gave its registers over
+# 70 ps of slew at the slow corner, and none with less. A buffer for each
+# part instead added a level, and the balancing then padded the whole tree
+# to 26 ps more insertion.
+proc split_loads {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 4 || ($width + $height) / $::dbu < $::leaf_split_span} { return [list $iterms] }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+}
+set split_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [regexp {u_tile_gate\.u_icg$|^u_patch\.u_gate\.u_icg$} [plain_name $inst]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set parts [split_loads $loads]
+  if {[llength $parts] < 2} continue
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_part$index"]
+      foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $gate setLocation [expr {round($x / [llength $part])}] [expr {round($y / [llength $part])}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  incr split_gates
+}
+puts "clock tree: $split_gates leaf gates split, $gate_copies copies"
+
 # leaf gates of a few registers drive them directly, sized by their load;
 # a tree of their own would add two buffers behind every one of them. The
 # large ones drive their trees at full strength.
