@@ -160,6 +160,42 @@ the runs are of the committed RTL.
      - ECO swaps made on a fresh routed database; routing, DRC, LVS pass;
        hold, slew, IR drop still fail
 
+   * - ``09a`` (``09_repairs_before_routing.rst``)
+     - 48e3bca
+     - global route
+     - +0.7 at global route
+     - 0.0
+     - +5.0 at global route
+     - 0
+     - not run
+     - 11,107
+     - scan heads behind port buffers, second M5 strap set, repair after
+       the tree and at global route; 623 clock pins over 73 ps (SS, global
+       route); hold buffers 7.11%
+
+   * - ``09b`` (``09_repairs_before_routing.rst``)
+     - 09a with a buffer for each part of a spread leaf gate
+     - global route
+     - -1.4 at global route
+     - -1.4
+     - +5.0 at global route
+     - 0
+     - not run
+     - 11,216
+     - no clock pin over 73 ps; insertion at the tree 435.7 ps; not kept
+
+   * - ``09c`` (``09_repairs_before_routing.rst``)
+     - e27d802
+     - global route
+     - +0.1 at global route
+     - 0.0
+     - -3.0 at global route
+     - 0
+     - not run
+     - 10,987
+     - a copy of each spread leaf gate for each part; 50 clock pins over
+       73 ps; insertion at the tree 400.0 ps; hold buffers 6.00%
+
 ``routed.png`` shows the final database of run 07 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
 routing.
