@@ -9,7 +9,8 @@ control output is unknown after reset, and the floorplan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing
 layers). Each has a short script of the project's own under ``scripts/`` or
 ``tests/``. ``make own-checks`` runs all seven, and ``make signoff`` runs
-them after the sign-off command. The four-state run and the floorplan script
+them beside the sign-off command, with their output in
+``build/own/own_checks.log``. The four-state run and the floorplan script
 also run in CI (``make xcheck``, ``make check-floorplan``).
 
 The constraints set no slew limit on clock paths

@@ -35,11 +35,15 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 # every stage to GDS and the hand-off views, then the sign-off command and
-# the project's own scripts; both run, and either failing fails the target
+# the project's own scripts side by side; both run to the end, and either
+# failing fails the target
 signoff: views
+	@mkdir -p build/own
+	$(MAKE) own-checks > build/own/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/volturno_prs; \
 	status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	wait $$own || status=1; \
+	cat build/own/own_checks.log; \
 	exit $$status
 
 include mk/own_checks.mk
