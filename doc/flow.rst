@@ -287,10 +287,19 @@ area to ``hold_area.txt``.
 Routed-database ECO
 ~~~~~~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` works on the routed database with parasitics extracted by
-the kit's rules. Its first steps change only the threshold flavour of cells.
-ASAP7's LVT, RVT and SLVT views of a cell share one footprint and pin
-geometry, so a swap changes no wire.
+The ECO stage runs in three sessions. ``extract_parasitics`` drops the
+router's patches from the database in its session, so no session that
+extracts is saved.
+
+``flow/eco_extract.tcl`` reads ``route.odb``, renames the nets that share a
+clock buffer's name, writes ``eco_renamed.odb`` and then extracts
+``eco_routed.spef`` with the kit's rules. The SPEF reader took a node of
+such a net for a pin of the buffer and dropped it (``STA-1652``).
+
+``flow/eco.tcl`` reads the renamed database and that SPEF at both corners.
+Its first steps change only the threshold flavour of cells. ASAP7's LVT,
+RVT and SLVT views of a cell share one footprint and pin geometry, so a
+swap changes no wire.
 
 * clock: the clock tree stage pads early leaf groups with chains of LVT
   ``BUFx4`` sized on placement estimates, and with routed wires some padded
@@ -302,11 +311,7 @@ geometry, so a swap changes no wire.
   the most setup slack (at least 30 ps) takes the next slower flavour, SLVT
   to LVT or LVT to RVT, and is swapped back if setup then fails anywhere.
 
-Then one incremental routing round would repair what swaps cannot. It is
-switched off (``eco_routing_round``): in run 07 its detailed route reported
-connectivity breaks on 14,923 nets that it had not been asked to touch and
-then crashed with a segmentation fault. Its three repairs therefore stay
-open:
+Then one incremental routing round repairs what swaps cannot:
 
 * port buffers: the scan reorder connects each chain's new first flop to
   the ``scan_in`` port's net, ahead of the port's buffer, and leaves the
@@ -314,20 +319,32 @@ open:
   an input port's net moves behind the port's buffer;
 * slew and capacitance: ``repair_design`` with a 10% margin;
 * hold: ``repair_timing -hold`` with a 4 ps margin, up to 2% of the
-  instances as buffers.
+  instances as buffers, with ``HB1xp67`` allowed;
+* setup: a failure gets ``repair_timing -sequence vt_swap``.
 
-As written, only new and resized cells move in ``detailed_placement``; every other cell
-is locked for it. The wires of every net that a new or resized cell or a
-moved load touches are removed, and ``global_route -end_incremental`` and
-``detailed_route`` route them again. The parasitics are extracted again, and
-a setup failure then gets ``repair_timing -sequence vt_swap``. Each step
-reports slack; the arrivals at the end go to ``clock_tree_eco.txt``.
+The global router is in incremental mode around these edits. Only new and
+resized cells move in ``detailed_placement``; every other cell is locked
+for it. The wires of every new net, of every net whose pins changed and of
+every net of a moved or resized cell are removed, and
+``global_route -end_incremental`` and ``detailed_route`` route them again.
+If the router stops on a pin without an access point (``DRT-1231``), the
+wires of that pin's net go too and the route runs again. The session saves
+``eco.odb`` and fails if routing violations are left.
 
-Nets that share a buffer's name are renamed before the extraction, since the
-SPEF reader took a node of such a net for a pin of the buffer and dropped it
-(``STA-1652``). The port-buffer step mends a fault of ``flow/scan_reorder.tcl``, which should
-connect the first flop behind the port buffer itself. Changing it rebuilds
-everything from the clock tree, so it is left for the next full run.
+Nets changed by the repairs have no parasitics in this session, and the
+resizer times them by wire load (``EST-0027``), so its slack after the
+repairs is only a guide.
+
+``flow/eco_check.tcl`` reads ``eco.odb``, extracts it again and reports
+setup and hold slack at both corners, the slew and capacitance violations
+at the slow corner (``eco_electrical.rpt``) and the clock arrivals
+(``clock_tree_eco.txt``). It fails if a net with a driver and a load has no
+wire or if the router's report lists violations.
+
+The port-buffer step mends a fault of ``flow/scan_reorder.tcl``, which
+should connect the first flop behind the port buffer itself. Changing it
+rebuilds everything from the clock tree, so it is left for the next full
+run.
 
 Constraints
 -----------

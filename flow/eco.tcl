@@ -1,60 +1,19 @@
-# ECO on the routed database: threshold-flavour swaps only. ASAP7's LVT,
-# RVT and SLVT views of a cell share one footprint and pin geometry, so a
-# swap changes no wire and the routing stays as it is.
 source flow/load.tcl
 source flow/clock_arrivals.tcl
-load_stage route
+load_stage eco_renamed
 set ::clock_tree_built 1
 read_constraints
+set_parasitics
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
-# the stage's own settings: the specification's 350 ps of insertion delay
-# less a margin for the extraction at sign-off, the rounds of clock swaps,
-# and the hold slack that the swaps must leave
+# the specification's 350 ps of insertion delay less a margin for the
+# extraction at sign-off, and the hold slack that the swaps must leave
 set eco_insertion_target 345.0
 set eco_clock_rounds 10
 set eco_hold_margin 2e-12
-# hold repair by buffers aims above the margin, since routing the new nets
-# moves the slack by a few picoseconds; the buffers may reach this share of
-# the instances
-set eco_hold_repair_margin 4
-set eco_hold_buffer_percent 2
-set eco_route_end_iteration 9
-# slew and capacitance are repaired to this share (percent) inside their
-# limits, so that the routed wires of the repair keep within them
-set eco_slew_margin 10
-# the incremental routing round is off: in run 07 its detailed route broke
-# the connectivity of 14,923 nets that it had not been asked to touch and
-# then crashed (segmentation fault), so the stage makes swaps only, and
-# the port buffers, slew and hold buffers stay open
-set eco_routing_round 0
-
-set core [$block getCoreArea]
-set tile_origin [expr {double([$core xMin]) / $dbu + $west_strip_width}]
-set tile_width [expr {(double([$core dx]) / $dbu - $west_strip_width) / 6.0}]
-proc tile_of {x} {
-  if {$x < $::tile_origin} { return west }
-  return [expr {min(5, int(($x - $::tile_origin) / $::tile_width))}]
-}
-
-set routed_masters {}
-foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
-
-# the clock tree stage gave some buffers and their output nets one name,
-# and the SPEF reader then takes a node of such a net for a pin of the
-# buffer and drops it (STA-1652)
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
-}
-
-# parasitics of the routed wires, at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
 
 # one library cell of that name, from the first corner's libraries
 proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
@@ -173,115 +132,156 @@ for {set round 0} {$round < 6 && [sta::worst_slack_cmd min] < $eco_hold_margin} 
 }
 report_state "after hold swaps ($swapped_hold cells)"
 
-# repairs that need routing, in one incremental round:
-# * port buffers: the scan reorder at the clock tree stage connects each
-#   chain's new first flop to the scan_in port's net, ahead of the port's
-#   buffer, and the buffered wire to the old first flop is left without a
-#   load. Every load of an input port's net other than its port buffer
-#   moves behind that buffer.
-# * slew and capacitance: the flow repaired them on estimated wires; the
-#   moved scan heads and some long nets exceed the slow corner's limits
-#   with routed wires.
-# * hold buffers where swaps are not enough: the memories' write inputs
-#   need 50 ps of hold and the shift paths into SI are short, and both came
-#   out up to 30 ps worse with routed wires than with the global route's
-#   estimate.
-# Only new and resized cells move; their nets and the moved loads' nets are
-# routed again, the rest of the routing stays.
-if {$eco_routing_round} {
-  set masters {}
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  set changed_nets {}
-  set moved_loads 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set port_buffer ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { set port_buffer $inst }
-    }
-    if {$port_buffer eq ""} continue
-    set buffered [[$port_buffer findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $port_buffer || ![$iterm isInputSignal]} continue
-      $iterm disconnect
-      $iterm connect $buffered
-      dict set changed_nets [$net getName] $net
-      dict set changed_nets [$buffered getName] $buffered
-      incr moved_loads
-    }
+# pins of every net and places of every cell before the edits
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
   }
-  puts "eco port buffers: $moved_loads loads moved behind their port's buffer"
-
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  unset_dont_use $hold_cell
-  if {[sta::worst_slack_cmd min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent $eco_hold_buffer_percent
-  }
-  set locked {}
-  set new_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-      continue
-    }
-    if {![dict exists $masters $name]} { incr new_cells }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
-    }
-  }
-  puts "eco repairs: $new_cells new cells, [dict size $changed_nets] nets to route again"
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
-  if {[dict size $changed_nets]} {
-    detailed_route -output_drc $build_dir/eco_route_drc.rpt -droute_end_iter $eco_route_end_iteration -verbose 1
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco_routed.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
-  }
-  report_state "after repairs and routing"
+  return $pins
 }
+proc footprint {master} { regsub {_[A-Z]+$} [$master getName] {} name; return $name }
+set pins_before [net_pins]
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+set cells_before [llength [$block getInsts]]
 
-# setup: swaps to a faster flavour on failing paths
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -start_incremental
+
+# port buffers. The scan reorder at the clock tree stage connects each
+# chain's new first flop to the scan_in port's net, ahead of the port's
+# buffer, and leaves the buffered wire to the old first flop without a
+# load. Every load of an input port's net other than its buffer moves
+# behind that buffer.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set port_buffer ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { set port_buffer $inst }
+  }
+  if {$port_buffer eq ""} continue
+  set buffered [[$port_buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $port_buffer || ![$iterm isInputSignal]} continue
+    puts "eco port buffers: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$net getName] to [$buffered getName]"
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_loads
+  }
+}
+puts "eco port buffers: $moved_loads loads moved behind their port's buffer"
+
+# slew and capacitance are repaired to this share (percent) inside their
+# limits, so that the routed wires of the repair keep within them
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+report_state "after design repair"
+
+# hold buffers where swaps are not enough: the memories' write inputs need
+# 50 ps of hold and the shift paths into SI are short. The repair aims
+# above the swaps' margin, since routing the new nets moves the slack by a
+# few picoseconds.
+set eco_hold_repair_margin 4
+set eco_hold_buffer_percent 2
+unset_dont_use $hold_cell
+if {[sta::worst_slack_cmd min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent $eco_hold_buffer_percent
+}
+report_state "after hold repair"
+
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -sequence vt_swap -repair_tns 100
   report_state "after setup swaps"
 }
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_arrivals $build_dir/clock_tree_eco.txt tile_of
-
-# extract_parasitics drops the router's patches from the database it reads,
-# so this session is not saved: the swaps are written out, and
-# flow/eco_apply.tcl makes them on a fresh copy of the routed database
-set channel [open $build_dir/eco_swaps.tcl w]
-puts $channel "# threshold swaps of the ECO stage, written by flow/eco.tcl"
-set swaps 0
+# placement of the new and resized cells. A threshold swap keeps the
+# footprint, so such a cell stays locked with the rest.
+set locked {}
+set new_cells {}
+set resized_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $routed_masters $name]} { error "eco: [$inst getName] was added, which needs routing" }
-  set master [[$inst getMaster] getName]
-  if {[dict get $routed_masters $name] ne $master} {
-    puts $channel [list eco_swap $name $master]
-    incr swaps
+  if {![dict exists $places_before $name]} {
+    dict incr new_cells [[$inst getMaster] getName]
+  } elseif {[lindex [dict get $places_before $name] 0] ne [footprint [$inst getMaster]]} {
+    incr resized_cells
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-close $channel
-puts "eco: $swaps swaps written to $build_dir/eco_swaps.tcl"
+puts "eco cells: [expr {[llength [$block getInsts]] - $cells_before}] added, $resized_cells resized"
+dict for {master count} $new_cells { puts "eco cells: $count new $master" }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# nets to route again: new nets, nets whose pins changed, and nets of
+# cells that were resized or moved
+set changed_nets {}
+set pins_after [net_pins]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    dict set changed_nets $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+  }
+}
+puts "eco routing: [dict size $changed_nets] nets to route again"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# the router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched; such nets lose their wires too and the route runs
+# again
+set eco_route_end_iteration 9
+set eco_route_attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $build_dir/eco_route_drc.rpt \
+      -droute_end_iter $eco_route_end_iteration -verbose 1]
+  } message]
+  if {!$failed} break
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\][^\n]*?(\S+/\S+) does not have[^\n]*} $route_log] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  if {$attempt >= $eco_route_attempts || ![dict size $blocked]} { error "eco: detailed route failed: $message" }
+  puts "eco routing: attempt $attempt stopped on [dict size $blocked] nets without pin access, their wires go too"
+  dict for {name net} $blocked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+global_connect
+save_stage eco
+if {$violations} { error "eco: $violations routing violations left, see eco_route_drc.rpt" }
+if {[regexp {checkConnectivity|pin not visited} $route_log]} {
+  error "eco: the router reports nets left open"
+}
