@@ -317,7 +317,11 @@ Then one incremental routing round repairs what swaps cannot:
   the ``scan_in`` port's net, ahead of the port's buffer, and leaves the
   buffered wire to the old first flop without a load. Every other load of
   an input port's net moves behind the port's buffer;
-* slew and capacitance: ``repair_design`` with a 10% margin;
+* slew and capacitance: ``repair_design`` with a 10% margin. It cannot
+  resize the scan flops and leaves some nets that a flop drives over a long
+  wire, so each unchanged net still over the slow corner's slew limit gets
+  a ``BUFx4`` at its driver, and a moved port load more than 40 um from its
+  port buffer gets one halfway;
 * hold: ``repair_timing -hold`` with a 4 ps margin, up to 2% of the
   instances as buffers, with ``HB1xp67`` allowed;
 * setup: a failure gets ``repair_timing -sequence vt_swap``.
@@ -327,13 +331,17 @@ resized cells move in ``detailed_placement``; every other cell is locked
 for it. The wires of every new net, of every net whose pins changed and of
 every net of a moved or resized cell are removed, and
 ``global_route -end_incremental`` and ``detailed_route`` route them again.
-If the router stops on a pin without an access point (``DRT-1231``), the
-wires of that pin's net go too and the route runs again. The session saves
+The router's first passes visit the whole die while they route only
+those nets, so the route takes about 25 minutes and 33 GB however small
+the change. If the router stops on a pin without an access point
+(``DRT-1231``), the wires of that pin's net go too and the route runs
+again. The session saves
 ``eco.odb`` and fails if routing violations are left.
 
-Nets changed by the repairs have no parasitics in this session, and the
-resizer times them by wire load (``EST-0027``), so its slack after the
-repairs is only a guide.
+In this session new nets have no parasitics and are timed by wire load
+(``EST-0027``), and a net whose pins changed keeps the parasitics of its
+old wire, so the slack and slew reported after the repairs are only a
+guide.
 
 ``flow/eco_check.tcl`` reads ``eco.odb``, extracts it again and reports
 setup and hold slack at both corners, the slew and capacitance violations

@@ -133,13 +133,15 @@ for {set round 0} {$round < 6 && [sta::worst_slack_cmd min] < $eco_hold_margin} 
 report_state "after hold swaps ($swapped_hold cells)"
 
 # pins of every net and places of every cell before the edits
+proc pin_names {net} {
+  set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+  return [lsort $names]
+}
 proc net_pins {} {
   set pins {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
-    dict set pins [$net getName] [lsort $names]
+    if {![$net isSpecial]} { dict set pins [$net getName] [pin_names $net] }
   }
   return $pins
 }
@@ -162,6 +164,7 @@ global_route -start_incremental
 # load. Every load of an input port's net other than its buffer moves
 # behind that buffer.
 set moved_loads 0
+set port_loads {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
@@ -178,6 +181,7 @@ foreach bterm [$block getBTerms] {
     puts "eco port buffers: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$net getName] to [$buffered getName]"
     $iterm disconnect
     $iterm connect $buffered
+    lappend port_loads $iterm [$port_buffer findITerm Y]
     incr moved_loads
   }
 }
@@ -188,6 +192,61 @@ puts "eco port buffers: $moved_loads loads moved behind their port's buffer"
 set eco_slew_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_state "after design repair"
+
+# slew the resizer leaves. It cannot resize the scan flops, and some of
+# them drive a long wire through a weak output; such a net gets a buffer at
+# its driver. Only unchanged nets are judged, since a changed net keeps the
+# parasitics of its old wire here. It also times the moved port loads without their wires, so a
+# load far from its port buffer gets a buffer halfway. The buffers are
+# made in odb: insert_buffer crashed here.
+set slew_buffer [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
+set eco_port_reach 40.0
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+proc add_buffer {net loads x y} {
+  set name eco_slew_$::slew_buffers
+  set buffer [odb::dbInst_create $::block $::slew_buffer $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr ::slew_buffers
+}
+report_check_types -max_slew -violators -scenes slow > $build_dir/eco_slew_repair.rpt
+set channel [open $build_dir/eco_slew_repair.rpt]
+set slow_nets {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $channel]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || ![dict exists $pins_before [$net getName]]} continue
+  if {[dict get $pins_before [$net getName]] eq [pin_names $net]} { dict set slow_nets [$net getName] $net }
+}
+close $channel
+dict for {name net} $slow_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] || [regexp {^(clock_|clkbuf_)} [[$driver getInst] getName]]
+      || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] ok x y
+  add_buffer $net $loads $x $y
+}
+foreach {load source} $port_loads {
+  lassign [$load getAvgXY] ok x y
+  lassign [$source getAvgXY] ok source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) <= $eco_port_reach * $dbu} continue
+  add_buffer [$load getNet] [list $load] [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]
+}
+puts "eco slew: $slew_buffers buffers for the slew the repair left"
+report_state "after slew buffers"
 
 # hold buffers where swaps are not enough: the memories' write inputs need
 # 50 ps of hold and the shift paths into SI are short. The repair aims
