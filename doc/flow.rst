@@ -56,15 +56,16 @@ Stages
      - ``flow/detail_route.tcl``
      - ``route.odb``
      - detailed routing
+   * - ``eco``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_check.tcl``
+     - ``eco.odb``, ``eco_routed.spef``, ``eco.spef``, ``clock_tree_eco.txt``
+     - on the routed database: threshold swaps for clock insertion delay
+       and hold, port buffers, slew, capacitance and hold repair with
+       incremental routing, and a check on extracted parasitics
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - filler, grid check, extraction
-   * - ``eco``
-     - ``flow/eco.tcl``
-     - ``eco.odb``, ``eco_routed.spef``, ``clock_tree_eco.txt``
-     - threshold-flavour swaps on the routed database: clock insertion
-       delay, hold, setup
    * - ``gds``
      - ``flow/gds.py``
      - ``final.gds``
@@ -355,10 +356,9 @@ swap changes no wire.
 
 Then one incremental routing round repairs what swaps cannot:
 
-* port buffers: the scan reorder connects each chain's new first flop to
-  the ``scan_in`` port's net, ahead of the port's buffer, and leaves the
-  buffered wire to the old first flop without a load. Every other load of
-  an input port's net moves behind the port's buffer;
+* port buffers: every load of an input port's net other than the port's
+  buffer moves behind that buffer. In runs 07 and 08 the scan reorder had
+  left each chain's first flop ahead of it;
 * slew and capacitance: ``repair_design`` with a 10% margin. It cannot
   resize the scan flops and leaves some nets that a flop drives over a long
   wire, so each unchanged net still over the slow corner's slew limit gets
@@ -390,11 +390,6 @@ setup and hold slack at both corners, the slew and capacitance violations
 at the slow corner (``eco_electrical.rpt``) and the clock arrivals
 (``clock_tree_eco.txt``). It fails if a net with a driver and a load has no
 wire or if the router's report lists violations.
-
-The port-buffer step mends a fault of ``flow/scan_reorder.tcl``, which
-should connect the first flop behind the port buffer itself. Changing it
-rebuilds everything from the clock tree, so it is left for the next full
-run.
 
 Constraints
 -----------

@@ -158,11 +158,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 
-# port buffers. The scan reorder at the clock tree stage connects each
-# chain's new first flop to the scan_in port's net, ahead of the port's
-# buffer, and leaves the buffered wire to the old first flop without a
-# load. Every load of an input port's net other than its buffer moves
-# behind that buffer.
+# port buffers. Every load of an input port's net other than its buffer
+# moves behind that buffer; in runs 07 and 08 the scan reorder had left
+# each chain's first flop there.
 set moved_loads 0
 set port_loads {}
 foreach bterm [$block getBTerms] {

@@ -33,7 +33,7 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
