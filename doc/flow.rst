@@ -262,9 +262,10 @@ registers, one for the small leaf gates and one for the large ones. A leaf
 gate with at most 32 registers drives them without a tree, sized ``ICGx2``
 to ``ICGx4`` by its load, because a tree of its own put two buffers behind
 every gate. A leaf gate whose registers spread over ``leaf_split_span`` (30
-um, width plus height) or more is first copied, and each copy, placed at the
-centre of its part, drives one part of the registers; the parts are halves
-along the longer side, halved again until each is narrower. In run 08 every
+um, width plus height) or more, or that has more than ``leaf_split_loads``
+(16) of them, is first copied, and each copy, placed at the centre of its
+part, drives one part of the registers; the parts are halves along the
+longer side, halved again until each is narrower and smaller. In run 08 every
 ``ICGx3`` with such a spread gave its registers over 70 ps of slew at the
 slow corner, and none with less. A buffer for each part instead added a
 level, and the balancing then raised the whole tree's insertion by 26 ps

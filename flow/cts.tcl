@@ -144,10 +144,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a leaf gate whose registers spread over leaf_split_span or more is cloned,
-# and each copy drives one part of them, split in halves until each part is
-# narrower. In run 08 every ICGx3 with such a spread gave its registers over
-# 70 ps of slew at the slow corner, and none with less. A buffer for each
+# a leaf gate whose registers spread over leaf_split_span or more, or that
+# has more than leaf_split_loads of them, is cloned, and each copy drives one
+# part of them, split in halves until each part is narrower and smaller. In
+# run 08 every ICGx3 with such a spread gave its registers over 70 ps of
+# slew at the slow corner, and none with less; after the split, the gates
+# of 24 and 31 registers were the slowest (run 09). A buffer for each
 # part instead added a level, and the balancing then padded the whole tree
 # to 26 ps more insertion.
 proc split_loads {iterms} {
@@ -160,7 +162,9 @@ proc split_loads {iterms} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 4 || ($width + $height) / $::dbu < $::leaf_split_span} { return [list $iterms] }
+  if {[llength $iterms] < 4 || (($width + $height) / $::dbu < $::leaf_split_span && [llength $iterms] <= $::leaf_split_loads)} {
+    return [list $iterms]
+  }
   set keyed {}
   foreach iterm $iterms x $xs y $ys {
     lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]

@@ -100,9 +100,11 @@ set clock_wire_layer M6
 set tile_gate_cell ICGx5_ASAP7_75t_$clock_vt
 # leaf gates with at most this many registers drive them without a tree
 set leaf_gate_sizes {12 x2 24 x3 32 x4}
-# registers of a leaf gate spread over this many um (width plus height) are
-# split into parts, each behind a copy of the gate
+# registers of a leaf gate spread over this many um (width plus height), or
+# more than this many of them, are split into parts, each behind a copy of
+# the gate
 set leaf_split_span 30
+set leaf_split_loads 16
 # delay a BUFx4 adds in the chain from a tap to its free buffer, in ps
 set chain_step 26
 # leaf groups within the window (ps) below the target stay as built; the
