@@ -196,7 +196,19 @@ the runs are of the committed RTL.
      - a copy of each spread leaf gate for each part; 50 clock pins over
        73 ps; insertion at the tree 400.0 ps; hold buffers 6.00%
 
-``routed.png`` shows the final database of run 07 (clock buffers orange,
+   * - ``10`` (``10_clean_signoff.rst``)
+     - db9f23a, clean checkout, one uninterrupted run
+     - GDS, views, whole sign-off run
+     - +1.2 sign-off SS (-22.3 at global route)
+     - 0.0
+     - +4.0 sign-off FF
+     - 0
+     - 0 routing, 0 DRC
+     - 11,027
+     - SIGNOFF FAIL on clocks alone (slew 61.98 ps at 7 pins, port skew
+       61.8 ps); IR 1.63%; insertion 380.7 ps, skew 107.9 ps; idle 15.5%
+
+``routed.png`` shows the final database of run 10 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
 routing.
 
