@@ -113,6 +113,8 @@ them on M5, where its pins span about 50 um; the leaf buffer reads 121 ps
 with 0.6 fF of load. Clock nets above the leaves are held to M4 to M7, and
 the channel's M5 carries the header stream pins and, since run 09, twice
 as many power straps; whether the added straps caused the detour was not
-checked. The earliest sinks are the west strip's memories
+checked. The global route's guides for the net already run 64 um on M4 and
+112 um on M5, so the detour comes from global routing, not from the
+detailed router. The earliest sinks are the west strip's memories
 (272.8 and 281.5 ps). The next step is to leave the second M5 strap set out
 of the pin channels or to let such nets use M2 and M3.
