@@ -118,3 +118,9 @@ checked. The global route's guides for the net already run 64 um on M4 and
 detailed router. The earliest sinks are the west strip's memories
 (272.8 and 281.5 ps). The next step is to leave the second M5 strap set out
 of the pin channels or to let such nets use M2 and M3.
+
+Global routing of run 10's clock tree database again with the clock nets
+allowed on M2 to M7 gave that net guides of about 126 um (53 on M5), and
+the latest arrival over all sinks rose from 414.7 to 449.9 ps (estimated),
+since the upper clock nets dropped to M2 and M3. Widening the clock layers
+is therefore not the fix.
