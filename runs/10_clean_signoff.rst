@@ -73,7 +73,9 @@ Sign-off
 
 The run ended ``SIGNOFF FAIL volturno_prs (not signed off): 27 passed;
 failed: clocks``, since the pending file of db9f23a had no row for the two
-clock items; they have rows now. Setup is +1.2 ps at SS and hold +4.0 ps at
+clock items. With rows for them (commit 4b635cf, which changes nothing
+that the flow reads), the command run whole again on the same build gave
+``SIGNOFF OPEN volturno_prs (not signed off): 28 passed; open: clocks``. Setup is +1.2 ps at SS and hold +4.0 ps at
 FF. The command's last lines are in ``runs/10_signoff.txt``.
 
 Own scripts
