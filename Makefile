@@ -22,7 +22,8 @@ CTS_INPUTS := flow/cts.tcl flow/scan_reorder.tcl flow/clock_arrivals.tcl $(FLOW_
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/clock_arrivals.tcl flow/hold_area.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/global_route.odb
 ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/clock_arrivals.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/route.odb
-FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/eco.odb
+ECO_SWAP_INPUTS := flow/eco_swap.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef
+FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/eco_swap.odb
 GDS_INPUTS := flow/gds.py $(FLOW_BUILD)/final.def
 VIEWS_INPUTS := flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_check_netlist.tcl flow/views_check.py \
   $(FLOW_COMMON) $(SDC_FILES) \
@@ -35,7 +36,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route eco final gds views insertion-table check-floorplan FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco eco_swap final gds views insertion-table check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -47,6 +48,7 @@ cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco_swap: $(FLOW_BUILD)/eco_swap.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views.done
@@ -66,6 +68,7 @@ $(eval $(call stage_sum,cts,$(CTS_INPUTS)))
 $(eval $(call stage_sum,global_route,$(GLOBAL_ROUTE_INPUTS)))
 $(eval $(call stage_sum,detail_route,$(DETAIL_ROUTE_INPUTS)))
 $(eval $(call stage_sum,eco,$(ECO_INPUTS)))
+$(eval $(call stage_sum,eco_swap,$(ECO_SWAP_INPUTS)))
 $(eval $(call stage_sum,final,$(FINAL_INPUTS)))
 $(eval $(call stage_sum,gds,$(GDS_INPUTS)))
 $(eval $(call stage_sum,views,$(VIEWS_INPUTS)))
@@ -110,6 +113,12 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
 	done; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/eco_route_$$attempt.log; rm -f $@; exit 1; fi
 	$(OPENROAD) flow/eco_check.tcl > $(FLOW_BUILD)/eco_check.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_check.log; rm -f $@; exit 1)
+
+# eco.spef is written by the ECO's check, with eco.odb
+$(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco_swap.odb: $(FLOW_BUILD)/eco_swap.sum
+	$(OPENROAD) flow/eco_swap.tcl > $(FLOW_BUILD)/eco_swap.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_swap.log; exit 1)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef &: $(FLOW_BUILD)/final.sum
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)

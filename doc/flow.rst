@@ -64,6 +64,11 @@ Stages
        and hold, delay on early clock branches, port buffers, slew,
        capacitance and hold repair with incremental routing, and a check on
        extracted parasitics
+   * - ``eco_swap``
+     - ``flow/eco_swap.tcl``
+     - ``eco_swap.odb``
+     - threshold swaps on the routed ECO for the last setup and hold misses,
+       timed on ``eco.spef``
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -368,6 +373,14 @@ swap changes no wire.
   (the specification's 350 ps less a margin), the chain buffer nearest to
   it on its clock path that is not yet SLVT becomes SLVT, one a round, for
   up to ten rounds;
+* clock, still late: a sink above 345 ps whose chain is all SLVT loses the
+  chain buffer that drives it, if every load of that buffer is a register's
+  clock pin. The loads move to the buffer's input net and the buffer is
+  removed, which takes one chain step off the group. This runs after the
+  incremental router has started (below), for up to two rounds. A changed
+  net loses its extracted parasitics, so each such net is timed with the
+  extracted wire capacitance of the two nets it joins, as one load at its
+  driver; the wires' resistance is left out, so the estimate is early;
 * hold: on each path with less than 2 ps of hold slack, the data cell with
   the most setup slack (at least 30 ps) takes the next slower flavour, SLVT
   to LVT or LVT to RVT, and is swapped back if setup then fails anywhere.
@@ -432,9 +445,9 @@ violations in run 11, 263 in run 12). The route saves ``eco.odb`` and fails
 if routing violations are left.
 
 In this session new nets have no parasitics and are timed by wire load
-(``EST-0027``), and a net whose pins changed keeps the parasitics of its
-old wire, so the slack and slew reported after the repairs are only a
-guide.
+(``EST-0027``), and a net whose pins changed loses the parasitics of its
+old wire and is timed the same way, so the slack and slew reported after
+the repairs are only a guide.
 
 ``flow/eco_check.tcl`` reads ``eco.odb``, extracts it again and reports
 setup and hold slack at both corners, the slew and capacitance violations
@@ -442,7 +455,29 @@ at the slow corner (``eco_electrical.rpt``) and the clock arrivals
 (``clock_tree_eco.txt``). The arrivals end with a table of the earliest and
 latest sink of each tile and memory before the ECO, as estimated after its
 clock step and as extracted. It fails if a net with a driver and a load has no
-wire or if the router's report lists violations.
+wire or if the router's report lists violations, and it writes the
+extraction to ``eco.spef``.
+
+Threshold swaps on the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO moves slack by a few picoseconds against its own estimate:
+in run 12 the ECO estimated setup +0.7 ps and hold +4.0 ps, and the routed
+database read setup -0.3 ps at one clock gate's enable and hold -3.1 ps at
+two registers, as sign-off did to the tenth of a picosecond.
+``flow/eco_swap.tcl`` reads ``eco.odb`` with ``eco.spef`` at both corners
+and mends such misses by threshold swaps alone, which change no wire, so
+nothing is routed again and the extraction stays valid. For each endpoint
+below 1 ps of setup slack at the slow corner, the cells of its worst path
+(data cells and the launching register; no clock buffer, clock gate or
+memory) take the next faster flavour, slowest first; for each endpoint
+below 1 ps of hold slack at the fast corner, the cells with the most setup
+slack take the next slower flavour. A swap stays only if its endpoint
+gains and neither setup at the slow corner nor hold at either corner falls
+below its margin or below where it stood; otherwise it is undone. Up to
+four rounds run for each check, and the stage saves ``eco_swap.odb``, from
+which ``final`` starts. On run 12's routed ECO it swapped 11 cells and gave
+setup +7.8 ps and hold +1.0 ps at the fast corner.
 
 Constraints
 -----------

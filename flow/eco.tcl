@@ -122,6 +122,79 @@ foreach inst [$block getInsts] {
   dict set masters_at_start [$inst getName] [[$inst getMaster] getName]
 }
 
+# late groups whose chain is all SLVT. In run 12, 1,884 sinks of tiles 2
+# to 4 stayed above the target behind chains of two balancing buffers that
+# the clock tree stage had sized on placement estimates. The chain buffer
+# that drives such sinks directly is taken out: its loads move to its input
+# net, one chain step earlier. Only a buffer whose loads are all register
+# clock pins is taken out, so that no other branch moves. The estimate
+# that follows is short of the routed delay, since the moved loads have
+# no wire in the extracted parasitics: a changed net loses them. Each such
+# net gets the extracted wire capacitance of both nets as a load at its
+# driver, which leaves out the wires' resistance.
+set eco_bypass_rounds 2
+proc net_wire_cap {name} {
+  sta::redirect_string_begin
+  report_net -digits 3 $name
+  set report [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+)} $report -> cap]} {
+    error "eco clock bypass: no wire capacitance for net $name"
+  }
+  return $cap
+}
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set wire_cap [expr {[net_wire_cap [$input getName]] + [net_wire_cap [$output getName]]}]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set_load $wire_cap [get_nets [$input getName]]
+  return [$input getName]
+}
+proc register_loads_only {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    if {![regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set bypassed 0
+set bypass_nets {}
+for {set round 0} {$round < $eco_bypass_rounds} {incr round} {
+  update_clock_arrivals
+  set remove {}
+  set late 0
+  set latest 0
+  foreach {pin iterm} $sinks {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} continue
+    set latest [expr {max($latest, $arrival)}]
+    if {$arrival <= $eco_insertion_target} continue
+    incr late
+    set chain [delay_chain $iterm]
+    if {![llength $chain]} continue
+    set buffer [lindex $chain 0]
+    set net [$iterm getNet]
+    if {[[$buffer findITerm Y] getNet] ne $net || ![register_loads_only $buffer]} continue
+    dict set remove [$buffer getName] $buffer
+  }
+  puts [format "eco clock bypass round %d: latest %.1f ps, %d sinks over %.1f ps, %d chain buffers to take out" \
+    $round $latest $late $eco_insertion_target [dict size $remove]]
+  if {![dict size $remove]} break
+  dict for {name buffer} $remove {
+    dict set bypass_nets [bypass_buffer $buffer] 1
+    incr bypassed
+  }
+}
+puts "eco clock bypass: $bypassed chain buffers taken out"
+
 # early branches. The floor is the latest sink less the skew budget, and a
 # memory aims to lead its tile's registers as at the clock tree stage, but
 # never below the floor. On every early sink's path the highest cell whose

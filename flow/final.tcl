@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage eco
+load_stage eco_swap
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
