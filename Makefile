@@ -106,7 +106,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
 	$(OPENROAD) flow/eco_extract.tcl > $(FLOW_BUILD)/eco_extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; rm -f $@; exit 1)
 	@rm -f $(FLOW_BUILD)/eco_blocked.txt $@
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5 6; do \
 	  echo "$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/eco_route_$$attempt.log"; \
 	  $(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/eco_route_$$attempt.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; \

@@ -439,7 +439,10 @@ the change. The session saves the placed and globally routed database as
 its own. If the router stops on a pin without an access point
 (``DRT-1231``), that pin's net is listed in ``eco_blocked.txt`` and the
 route starts again in a new session from ``eco_placed.odb``, with the listed
-nets' wires removed, up to three times. A second route in the same session
+nets' wires removed, for up to six attempts. Each stop comes in the first
+or second optimization pass, 11 to 15 minutes in, on a net that the ECO
+did not touch (scan-enable nets in run 12 and in the trial of run 13 on
+run 12's route, two stops in a row there). A second route in the same session
 kept the stopped route's markers and ended with exactly their count (211
 violations in run 11, 263 in run 12). The route saves ``eco.odb`` and fails
 if routing violations are left.
