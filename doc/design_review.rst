@@ -318,3 +318,144 @@ top-level testbench (``doc/verification.rst``).
        channel and cut at its edge.
      - a count of the second set's shapes in each channel on the release
        run's power grid
+   * - F9
+     - The clock bypass times each merged net as one lumped load at its
+       driver, so the wire delay from the driver to the moved registers is
+       left out. On run 12's routed ECO, extracted, the 229 balancing
+       buffers that drive only registers and have a sink above 345 ps have
+       a wire delay from their output to the latest register of 0.8 ps
+       (median) and 3.9 ps (largest) at SS, and their input wires add at
+       most 0.3 ps. A bypassed sink can therefore land up to about 4 ps
+       later than estimated. That fits inside the 5 ps below 350 ps and the
+       4 ps hold repair margin, but leaves about 1 ps of either for the
+       extraction of everything else. Hold on a path into a bypassed
+       register is the case at risk, because its capture clock is estimated
+       early.
+     - minor
+     - Proposed: the bypass adds the extracted wire delay of the removed
+       buffer's output net to each moved sink's estimate before it is
+       compared with 345 ps, and the ECO log lists the latest bypassed sink
+       with that delay.
+     - the estimated and extracted columns of ``clock_tree_eco.txt``, the
+       clock tree script at SS and hold at FF in the sign-off slack check,
+       next full run
+   * - F10
+     - The scan chains are walked from the latest leaf net to the earliest,
+       so that a shift launches no earlier than it captures. The bypass
+       moves the latest groups one chain step earlier (in the trial of run
+       13 on run 12's route, 1,874 sinks, tile 3's mean from 351.5 to
+       338.3 ps), so a shift out of a moved group into the next net of its
+       chain loses that step. In that trial hold repair found 186 failing
+       endpoints, the worst at ``g_engine[4]`` result buffer
+       ``count[12]_reg/SI`` (-6.8 ps), and added 189 hold buffers where run
+       12 added 63. The plan's test section still says that only the shift
+       from the earliest net into the last needs repair.
+     - minor
+     - The shift paths are mended by the ECO's hold repair and the added
+       area is about 0.1% of cell area. The plan's test section names the
+       shifts out of bypassed groups as repaired too.
+     - hold in the shift mode at FF in the sign-off slack check, the scan
+       shift simulation and the hold buffer share script, next full run
+   * - F11
+     - The ECO only ever slows a memory's branch. When the bypass takes a
+       tile's latest registers earlier, the tile's mean falls and the
+       memory stays, so its lead over the tile shrinks by the fall of the
+       mean and can become negative. In the trial of run 13 on run 12's
+       route the table copy of tile 4 went from a lead of 6.1 ps to -0.3
+       ps, tile 3's head buffer from 16.9 to 3.7 ps and tile 2's table copy
+       from 21.8 to 5.4 ps. The plan's clock section says that the lead can
+       shrink to nothing, not below. Setup from the memory's read data into
+       the moved registers loses the chain step as well.
+     - minor
+     - The plan's clock section states that the lead can become negative
+       after the ECO. Hold into the memories is repaired with the 16 ps
+       uncertainty on their clock pins, and the extracted arrivals of these
+       memories are unchanged by the bypass.
+     - hold at FF into the memories and setup at SS from them in the
+       sign-off slack check, the memory leads in ``clock_tree_eco.txt``,
+       next full run
+   * - F12
+     - The swap stage keeps a swap when its own endpoint gains and the
+       design's worst slack stays above the lower of the margin and the
+       worst slack before the swap. Every other endpoint is held only to
+       that worst figure. With run 12's misses (setup -0.3 ps at one
+       endpoint, hold -3.1 ps at two), a swap that gains 0.1 ps at one hold
+       endpoint may take another endpoint from -0.5 to -3.0 ps, so the
+       number of failing endpoints and the total negative slack can grow
+       while the stage reports an unchanged worst slack. Any gain is
+       accepted, however small.
+     - moderate
+     - Proposed: a swap stays only if no endpoint below the margin loses
+       slack and the total negative slack of both checks does not grow.
+       The stage reports the failing endpoints and the total negative slack
+       before and after.
+     - setup and hold totals in the sign-off slack check, the swap stage's
+       log, next full run
+   * - F13
+     - The swap stage times the slow and fast corners only. Sign-off also
+       times setup and hold at the typical corner. A faster flavour on a
+       setup path shortens its early delay at every corner, and the clock
+       spread differs by corner (77.2 ps at TT against 84.6 ps at FF in run
+       11f), so a hold path whose worst corner is TT is not guarded.
+     - minor
+     - Proposed: the stage reads the typical libraries as a third corner
+       with ``eco.spef`` and holds hold at TT to the same floor.
+     - hold at TT in the sign-off slack check, next full run
+   * - F14
+     - The swap stage ends with its log line and saves ``eco_swap.odb``
+       whether or not misses are left, and ``final`` and the GDS then go
+       on. It does not check that ``eco.spef`` belongs to ``eco.odb``. The
+       SPEF has no make rule of its own, so an ``eco.odb`` written by the
+       router in a session whose check was killed before its extraction is
+       read with the previous ``eco.spef``. The stage reads no estimate
+       either, so a net that the SPEF does not name is timed with no wire
+       and its slack is optimistic.
+     - minor
+     - Proposed: ``eco.odb`` and ``eco.spef`` are one grouped make target,
+       removed together on any failure. The stage fails on a net with a
+       driver and a load that the SPEF does not annotate, and writes the
+       endpoints left below zero to its own report.
+     - the swap stage's log and report, the sign-off slack check, next
+       full run
+   * - F15
+     - The setup swaps are ordered by the setup slack at each cell's
+       output, which is almost the same for every cell of one path, and
+       not by flavour as the flow document says. An LVT cell can therefore
+       go to SLVT before an RVT cell of the same path goes to LVT, which
+       costs more leakage for the same gain. The stage has no bound on the
+       number of swaps (up to four rounds of 200 endpoints and 12 cells)
+       and does not count SLVT cells. Run 12 had 10.79% SLVT against the
+       specification's 28%, so the limit itself is far.
+     - minor
+     - Proposed: the candidates are sorted by flavour, RVT first, then by
+       slack, and the stage writes its SLVT count.
+     - the SLVT share and idle power scripts, next full run
+   * - F16
+     - The ECO's hold swap skips a cell with less than ``30e-12`` of setup
+       slack, but ``get_property ... slack_max`` returns the slack in the
+       SDC's unit (ps). In a two-register test in OpenSTA the property read
+       1051.04 where ``sta::worst_slack_cmd`` read 1.051e-9. The threshold
+       is therefore 0 ps instead of 30 ps, and a cell with a fraction of a
+       picosecond of setup slack can be made slower. The bypass adds hold
+       misses, so this step has more to do (six cells in the trial of run
+       13 on run 12's route).
+     - minor
+     - Proposed: the threshold is written in ps (30), as the swap stage's
+       margins are.
+     - setup at SS after the hold swaps in the ECO log, the sign-off slack
+       check, next full run
+   * - F17
+     - The route of run 12's ECO and the first route in the trial of run 13
+       on run 12's route stopped on the same pin without an access point,
+       ``g_engine[2]`` result buffer ``header_id[426]_reg/SE``, among the
+       latest registers, where the ECO's hold buffers are placed. The
+       trial's second route stopped on ``g_engine[3]`` walker
+       ``s3_round[87]_reg/SE``. The stops are not random, and each costs 11
+       to 15 minutes of a session of up to 33 GB, so six attempts can take
+       an hour and a half and still fail.
+     - minor
+     - Proposed: the ECO checks pin access of the cells next to its new
+       cells after ``detailed_placement`` and lists any pin without an
+       access point before routing. The retries stay as a workaround until
+       the cause is known.
+     - the ECO route logs, next full run
