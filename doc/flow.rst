@@ -363,9 +363,10 @@ clock buffer's name, writes ``eco_renamed.odb`` and then extracts
 such a net for a pin of the buffer and dropped it (``STA-1652``).
 
 ``flow/eco.tcl`` reads the renamed database and that SPEF at both corners.
-Its first steps change only the threshold flavour of cells. ASAP7's LVT,
-RVT and SLVT views of a cell share one footprint and pin geometry, so a
-swap changes no wire.
+Its first steps change the threshold flavour of cells and then take out
+the balancing buffer that drives each group still late. ASAP7's LVT, RVT
+and SLVT views of a cell share one footprint and pin geometry, so a swap
+changes no wire.
 
 * clock: the clock tree stage pads early leaf groups with chains of LVT
   ``BUFx4`` sized on placement estimates, and with routed wires some padded
@@ -382,7 +383,9 @@ swap changes no wire.
   extracted wire capacitance of the two nets it joins, as one load at its
   driver; the wires' resistance is left out, so the estimate is early;
 * hold: on each path with less than 2 ps of hold slack, the data cell with
-  the most setup slack (at least 30 ps) takes the next slower flavour, SLVT
+  the most setup slack takes the next slower flavour (the script's 30 ps
+  floor on that slack is compared in the wrong unit and so is 0 ps, review
+  row F16), SLVT
   to LVT or LVT to RVT, and is swapped back if setup then fails anywhere.
 
 Between the two, early branches of ``clk`` are slowed on the extracted
@@ -440,9 +443,10 @@ its own. If the router stops on a pin without an access point
 (``DRT-1231``), that pin's net is listed in ``eco_blocked.txt`` and the
 route starts again in a new session from ``eco_placed.odb``, with the listed
 nets' wires removed, for up to six attempts. Each stop comes in the first
-or second optimization pass, 11 to 15 minutes in, on a net that the ECO
-did not touch (scan-enable nets in run 12 and in the trial of run 13 on
-run 12's route, two stops in a row there). A second route in the same session
+or second optimization pass, 11 to 15 minutes in, on the scan-enable pin
+of a register whose nets the ECO did not touch (``header_id[426]_reg/SE``
+of tile 2 in run 12 and in the first attempt of the trial on run 12's
+route, then ``s3_round[87]_reg/SE`` of tile 3 in its second attempt). A second route in the same session
 kept the stopped route's markers and ended with exactly their count (211
 violations in run 11, 263 in run 12). The route saves ``eco.odb`` and fails
 if routing violations are left.
@@ -473,11 +477,13 @@ and mends such misses by threshold swaps alone, which change no wire, so
 nothing is routed again and the extraction stays valid. For each endpoint
 below 1 ps of setup slack at the slow corner, the cells of its worst path
 (data cells and the launching register; no clock buffer, clock gate or
-memory) take the next faster flavour, slowest first; for each endpoint
-below 1 ps of hold slack at the fast corner, the cells with the most setup
-slack take the next slower flavour. A swap stays only if its endpoint
+memory) take the next faster flavour, least setup slack first; for each
+endpoint below 1 ps of hold slack at either corner, the cells with the most
+setup slack take the next slower flavour. A swap stays only if its endpoint
 gains and neither setup at the slow corner nor hold at either corner falls
-below its margin or below where it stood; otherwise it is undone. Up to
+below the lower of its margin and the worst slack before the swap;
+otherwise it is undone. The typical corner is not timed here (review row
+F13). Up to
 four rounds run for each check, and the stage saves ``eco_swap.odb``, from
 which ``final`` starts. On run 12's routed ECO it swapped 11 cells and gave
 setup +7.8 ps and hold +1.0 ps at the fast corner.

@@ -503,11 +503,13 @@ for enabled registers. Each port's beat capture gate on the free clock
 drives its 264 field flops through a tree of its own. The gated branches
 are balanced against the always-on ones after the tree is built. The
 memories' clock pins get their own buffers and are built about 20 ps ahead
-of the mean of their tile's flops. After routing, early branches are slowed
-on the extracted arrivals to within the skew budget of the latest sink, and
-a memory may then be moved later, never below the latest sink less 70 ps,
-so its lead can shrink to nothing; hold into the memory is then met with
-hold buffers.
+of the mean of their tile's flops. After routing, the latest groups are made earlier,
+first by swapping their balancing buffers to SLVT and then by taking out
+the balancing buffer that drives them, and early branches are slowed on
+the extracted arrivals to within the skew budget of the latest sink. A
+memory may be moved later, never below the latest sink less 70 ps, and
+never earlier, so its lead over its tile can shrink to nothing or below;
+hold into the memory is then met with hold buffers.
 
 The trunk and spines route with the other clock nets above the leaves on
 M4 to M7, and not on M7 and M6 alone. The global router takes layer ranges
@@ -657,7 +659,7 @@ the clock tree stands, one leaf clock net after another from the latest
 arrival to the earliest, except that the leaf net nearest the chain's
 ``scan_out`` port ends the chain. Shifts inside a net need no hold buffers,
 and the shift from the earliest net into the last one is mended by hold
-repair. Scan flops have only an inverted output, so a chain inverts at
+repair, as are the shifts out of a leaf group that the ECO moves earlier. Scan flops have only an inverted output, so a chain inverts at
 each stage. In scan shift both clocks run at 10 ns with ``scan_en`` and
 ``test_mode`` high.
 
