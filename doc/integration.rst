@@ -6,9 +6,9 @@ in the ingress pipe of the switch. It has two clocks, ``clk`` at 1.111 ns and
 ``hclk`` at 2.5 ns, two active-low resets, the six header and result streams,
 an AHB-Lite slave and sixteen scan chains. Ports and registers are described
 in Volturno-PRS interface (Ports, Registers). The figures in this document
-are from the final database and the views of run 12, the release run, unless
-a figure names another run. Figures that rest on the memories' typical-only
-views are estimates, and are marked so.
+are from the final database and the views of run 13, the release run of
+release 1.1, unless a figure names another run. Figures that rest on the
+memories' typical-only views are estimates, and are marked so.
 
 Outline and pins
 ----------------
@@ -128,10 +128,9 @@ and join the strap ends there. The M8 straps connect to the M9 straps inside the
 no connection of their own.
 
 The static IR drop inside the block at full activity is 1.95% on VDD and
-1.53% on VSS (run 12, sign-off ``ir``), with the supplies ideal at the M9
-pins. The top's
-own drop to the M9 pins adds to it. The memories' power in that figure is an
-estimate.
+1.53% on VSS in run 12 (sign-off ``ir``), with the supplies ideal at the M9
+pins. Run 13 keeps run 12's grid and placement. The top's own drop to the
+M9 pins adds to it. The memories' power in that figure is an estimate.
 
 Keep-outs and routing layers
 ----------------------------
@@ -154,17 +153,19 @@ the whole tree, and the top delivers each clock to its pin with the top's
 own latency.
 
 At the slow corner ``clk`` reaches its 15,887 register and memory clock
-pins between 283.5 and 351.5 ps after the pin, and ``hclk`` its 95 between
-60.3 and 65.7 ps (run 12, ``make insertion-table``). The project's clock
-tree script also counts the ``BUFx2_ASAP7_75t_R`` that the budgets put in
-front of every input, clock pins included, and gives 367.4 ps on the same
-database and parasitics, about 16 ps more on ``clk``. The specification asks
-for 350 ps of insertion and 80 ps of skew. Run 12 is within the skew at
-68.0 ps and over the insertion with or without the driver (see Open items).
+pins between 270.5 and 329.4 ps after the pin, and ``hclk`` its 95 between
+60.3 and 65.7 ps (``make insertion-table``). The project's clock tree script
+also counts the ``BUFx2_ASAP7_75t_R`` that the budgets put in front of every
+input, clock pins included, and gives 286.4 to 345.3 ps on the same
+database and parasitics, 15.9 ps more on ``clk``. The specification asks
+for 350 ps of insertion and 80 ps of skew. Run 13 meets both with or
+without the driver, with a skew of 59.0 ps on ``clk``.
 
 The memories' clock pins are built to arrive 20 ps before the mean of their
-tile's registers. The ECO stage may then move a memory later, and in run 12
-the memories lead their tiles by 1.3 to 23.7 ps at SS.
+tile's registers. The ECO stage may then move a memory later, and in run 13
+the memories lead their tiles by 0.0 to 22.3 ps at SS (the ECO stage's
+check, whose memory arrivals the final database repeats). The table memory
+of ``g_engine[4]`` arrives at its tile's mean.
 
 The table below gives the insertion at each memory clock pin and, for each
 port bus, the least and greatest arrival at the registers that the port
@@ -201,31 +202,31 @@ corner, so the delay moves with the tree.
      - 0, bounded to the synchronizers by 1111
      -
 
-.. list-table:: Mean clock arrival at the registers, run 12 (ps after the pin)
+.. list-table:: Mean clock arrival at the registers, run 13 (ps after the pin)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``clk``
-     - 291.9
-     - 201.9
+     - 287.6
+     - 199.8
    * - ``hclk``
      - 57.3
      - 37.9
 
 A stream input may therefore change no earlier than the mean arrival after
 a ``clk`` edge and must be valid no later than 420 ps after it, that is
-between 291.9 and 711.9 ps after the edge at the pin at SS.
+between 287.6 and 707.6 ps after the edge at the pin at SS.
 
 The budgets were met with each input driven by a ``BUFx2_ASAP7_75t_R`` and
 each output loaded with 4 fF, and the top replaces both with its own cells
 and wires. The minimum input delay of 0 counts on that driver's delay.
-Without it, the worst hold slack of a path from an input at FF is +0.01 ps
-in ``func``, at ``pkt3_data[8]`` into tile 3, and -1.1 ps in ``shift``, at
-``pkt4_valid`` into tile 4 (run 12, views read-back). The top must therefore
-put at least the delay of a ``BUFx2_ASAP7_75t_R`` between its launching
-register and the stream inputs.
+Without it, the worst hold slack of a path from an input at FF is -2.8 ps
+in ``func``, at ``pkt3_data[8]`` into tile 3, and -1.2 ps in ``shift``, at
+``pkt4_valid`` into tile 4 (views read-back). The top must therefore put at
+least the delay of a ``BUFx2_ASAP7_75t_R`` between its launching register
+and the stream inputs.
 
 The Liberty models carry the insertion in their arcs. Setup and hold of
 every input and the clock-to-output of every output are given against the
@@ -307,7 +308,7 @@ off the chains. The scan flop (``SDFHx1``) has only an inverted output, so the
 data inverts at every stage of a chain. The pattern tool must take the
 inversion from the netlist.
 
-.. list-table:: Scan chains, run 12
+.. list-table:: Scan chains, run 13
    :header-rows: 1
 
    * - Chains
@@ -385,35 +386,33 @@ fails when one cannot be read:
   both SPEF files, and fails on any warning from those reads, on a loaded
   net without parasitics, or on fewer than two clocks.
 
-Every read-back of run 12 passes. The abstract has 2,932 signal pins and
+Every read-back of run 13 passes. The abstract has 2,932 signal pins and
 its supplies on M8 and M9, and the layout's top cell spans the abstract's
 ``SIZE`` of 318.276 x 160.92 um. In the netlist with supplies the memories'
 ``VDD`` and ``VSS`` connections draw a warning at link, because their
 Liberty views have no supply pins.
 
-.. list-table:: Worst slack over the netlist, mode SDC and SPEF, run 12 (ps)
+.. list-table:: Worst slack over the netlist, mode SDC and SPEF, run 13 (ps)
    :header-rows: 1
 
    * - Mode
      - Setup at SS
      - Hold at FF
    * - ``func``
-     - -0.3
-     - -3.1
+     - +8.6
+     - -2.8
    * - ``shift``
      - +946.8
-     - -1.1
+     - -1.2
 
-The two ``func`` misses are inside the block and do not depend on the port
-constraints. The setup miss runs from
+Both hold misses are the input paths of Port budgets, timed without the
+budgets' input driver. In ``func`` four paths miss, all from stream inputs
+into the capture registers of tiles 3 and 4 (-2.8 to -0.2 ps), and the
+worst hold slack between registers is +2.8 ps, into the write data of
+``g_engine[0]``'s table memory. The worst setup path runs from
 ``g_engine[3].u_engine.u_walker.s3_select[11]_reg`` to the enable of the
-clock gate ``_76073__part1``. The hold miss runs from
-``g_engine[0].u_engine.bus_rdata[110]_reg`` to
-``u_patch.u_control.row[110]_reg``, and one more path, into the scan input
-of ``g_engine[3].u_engine.u_walker.window[55]_reg``, misses by 0.9 ps. The
-ECO stage's own check reports the same -0.3 and -3.1 ps with the budgets'
-input driver in place. The ``shift`` miss is the input path of Port
-budgets.
+clock gate ``_76041_``. With the driver in place the threshold swap stage
+reports setup +8.6 ps at SS and hold +1.0 ps at FF.
 
 The insertion table is written by ``make insertion-table RUN='run N'``,
 which runs ``scripts/clock_tree_report.tcl`` on the final database with
@@ -423,8 +422,8 @@ which runs ``scripts/clock_tree_report.tcl`` on the final database with
 Open items
 ----------
 
-The block is not signed off. The open items of run 12 and their figures are
-listed in the project overview, Volturno-PRS (Status), and in the sign-off
-command's pending list, as far as they are known. A change to the clock tree
-will move the insertion table, the mean clock arrivals and the Liberty
-models, and the views of a later run replace these.
+The open items of run 13, if any, are listed with their figures in the
+project overview, Volturno-PRS (Status), and in the sign-off command's
+pending list. A change to the clock tree will move the insertion table,
+the mean clock arrivals and the Liberty models, and the views of a later run
+replace these.
