@@ -302,8 +302,30 @@ the runs are of the committed RTL.
      - 11,088
      - SIGNOFF OPEN (slack); skew 68.0 ps, insertion 367.4 ps, idle 3.2%,
        IR 1.95%
+   * - ``13_release.rst`` trial
+     - ea795cf flow after routing, on run 12's routed database
+     - ECO, swap stage, final; ``signoff run --only slack``
+     - +8.6
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - not reported
+     - clock bypass (226 buffers), insertion 345.3 ps, skew 58.9 ps; slack
+       passed (36 of 36); route passed on its third attempt
+   * - ``13_release.rst``
+     - release 1.1: d9a7c1b, clean checkout, empty build folder
+     - sign-off
+     - +8.6
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 11,074
+     - SIGNOFF PASS (29 checks); skew 59.0 ps, insertion 345.3 ps, idle
+       3.3%, IR 1.94%; own scripts all pass
 
-``routed.png`` shows the final database of run 12 (clock buffers orange,
+``routed.png`` shows the final database of run 13 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
 routing.
 
