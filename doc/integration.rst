@@ -127,9 +127,9 @@ its straps fall on the top's 21.6 um pitch) or end at the block's outline
 and join the strap ends there. The M8 straps connect to the M9 straps inside the block and need
 no connection of their own.
 
-The static IR drop inside the block at full activity is 1.95% on VDD and
-1.53% on VSS in run 12 (sign-off ``ir``), with the supplies ideal at the M9
-pins. Run 13 keeps run 12's grid and placement. The top's own drop to the
+The static IR drop inside the block at full activity is 1.94% on VDD and
+1.53% on VSS in run 13 (sign-off ``ir``), with the supplies ideal at the M9
+pins. The top's own drop to the
 M9 pins adds to it. The memories' power in that figure is an estimate.
 
 Keep-outs and routing layers
