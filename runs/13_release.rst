@@ -187,7 +187,9 @@ floorplan check. Port-register skew at SS rose by 4.1 ps, since the
 earliest port register (``u_bridge.u_core.response_rdata[7]``) now sits
 further below the lower mean; it stays within 55.6 ps at every corner.
 
-RELEASE_RECORD
+``signoff run signoff/volturno_prs.toml --release`` ran on the same build
+beside the command, with four jobs, from 11:55 to 12:54: ``SIGNOFF PASS``,
+29 checks passed, the same five not applicable.
 
 Not run
 -------
