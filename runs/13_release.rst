@@ -48,9 +48,18 @@ The route stopped twice on ``DRT-1231`` at the scan-enable pins of
 ``header_id[426]_reg`` (tile 2) and ``s3_round[87]_reg`` (tile 3), and the
 third attempt routed clean, so the stage now makes up to six attempts. The
 trial's final database passed ``signoff run --only slack`` (36 of 36
-items). The extracted arrivals of the latest and earliest sinks rose by
-0.3 ps against the ECO's estimate (345.0 to 345.3 ps), less than review row
-F9 allows for.
+items); the ``clocks`` check of the same run was stopped by the run's own
+40-minute limit and gave no result. Extracted, the latest sink came 0.3 ps
+later than the ECO's estimate (345.0 to 345.3 ps), less than review row F9
+allows for.
+
+Two clean runs were started and stopped before run 13. The first, of
+``ea795cf`` at 08:09, would have given up after three route attempts, so
+it was stopped when the trial's route stopped for the second time. The
+second, of ``3dbd89d`` at 08:41, was stopped at detailed routing because
+its pending list still held the slack rows: sign-off fails a pending row
+under which nothing fails, which a scratch run of ``--only size`` with
+such a row showed.
 
 Run 13
 ------
@@ -74,8 +83,8 @@ Run 13
      - 11:38 to 11:55
      - 3 swaps; every view read back
    * - sign-off command and own scripts
-     - from 11:55
-     - see below
+     - 11:55 to 12:40
+     - ``SIGNOFF PASS``, see below
 
 The stage lines of run 13::
 
@@ -99,8 +108,10 @@ Clock tree
 ----------
 
 At SS on the extracted final database, ``clk`` arrives from 286.4 to
-345.3 ps counted from the port through the budgets' input buffer: skew
-58.9 ps (run 12: 68.0), insertion 345.3 ps (run 12: 367.4). The latest
+345.3 ps counted from the port through the budgets' input buffer:
+insertion 345.3 ps (run 12: 367.4) and skew 59.0 ps (run 12: 68.0) by the
+project's clock tree script, which extracts the database itself; the ECO
+check read 58.9 ps. The latest
 sink, extracted, at SS (ps)::
 
    clk (in)                                  10.4  the budgets' input buffer
@@ -183,9 +194,11 @@ file was not rewritten.
 
 The project's own scripts all pass: scan shift (16 chains, 15,946 flops,
 exact), clock tree, hold share, SLVT share, idle power, four-state run and
-floorplan check. Port-register skew at SS rose by 4.1 ps, since the
-earliest port register (``u_bridge.u_core.response_rdata[7]``) now sits
-further below the lower mean; it stays within 55.6 ps at every corner.
+floorplan check. Port-register skew at SS rose by 4.1 ps: the mean arrival
+of the port registers fell with the latest groups (305.7 to 301.4 ps), and
+the figure is now set by the earliest of them,
+``u_bridge.u_core.response_rdata[7]`` at 264.1 ps. It stays within 55.6 ps
+at every corner.
 
 ``signoff run signoff/volturno_prs.toml --release`` ran on the same build
 beside the command, with four jobs, from 11:55 to 12:54: ``SIGNOFF PASS``,
