@@ -422,8 +422,9 @@ which runs ``scripts/clock_tree_report.tcl`` on the final database with
 Open items
 ----------
 
-The open items of run 13, if any, are listed with their figures in the
-project overview, Volturno-PRS (Status), and in the sign-off command's
-pending list. A change to the clock tree will move the insertion table,
+Run 13 is signed off (``SIGNOFF PASS``) and its pending list is empty. The
+remaining weaknesses, among them the hold of four stream inputs when timed
+without the input driver, are listed in the project overview,
+Volturno-PRS (Status). A change to the clock tree will move the insertion table,
 the mean clock arrivals and the Liberty models, and the views of a later run
 replace these.
