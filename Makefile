@@ -21,7 +21,7 @@ DETAIL_PLACE_INPUTS := flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_
 CTS_INPUTS := flow/cts.tcl flow/scan_reorder.tcl flow/clock_arrivals.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/clock_arrivals.tcl flow/hold_area.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/global_route.odb
-ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/clock_arrivals.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/route.odb
+ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_access.tcl flow/eco_check.tcl flow/clock_arrivals.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/route.odb
 ECO_SWAP_INPUTS := flow/eco_swap.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef
 FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/eco_swap.odb
 GDS_INPUTS := flow/gds.py $(FLOW_BUILD)/final.def
@@ -102,20 +102,15 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.sum
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/detail_route.sum
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/detail_route.log; exit 1)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
+# eco.odb from the route and eco.spef from the check are one target, and
+# both go on any failure, so that the swap stage never reads a stale pair
+ECO_OUTPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef
+$(ECO_OUTPUTS) &: $(FLOW_BUILD)/eco.sum
+	@rm -f $(ECO_OUTPUTS)
 	$(OPENROAD) flow/eco_extract.tcl > $(FLOW_BUILD)/eco_extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_extract.log; exit 1)
-	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; rm -f $@; exit 1)
-	@rm -f $(FLOW_BUILD)/eco_blocked.txt $@
-	@for attempt in 1 2 3 4 5 6; do \
-	  echo "$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/eco_route_$$attempt.log"; \
-	  $(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/eco_route_$$attempt.log 2>&1; status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/eco_route_$$attempt.log; rm -f $@; exit 1; fi
-	$(OPENROAD) flow/eco_check.tcl > $(FLOW_BUILD)/eco_check.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_check.log; rm -f $@; exit 1)
-
-# eco.spef is written by the ECO's check, with eco.odb
-$(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.odb
+	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco.log; exit 1)
+	$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/eco_route.log 2>&1 || (grep 'eco route:' $(FLOW_BUILD)/eco_route.log; tail -5 $(FLOW_BUILD)/eco_route.log; rm -f $(ECO_OUTPUTS); exit 1)
+	$(OPENROAD) flow/eco_check.tcl > $(FLOW_BUILD)/eco_check.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_check.log; rm -f $(ECO_OUTPUTS); exit 1)
 
 $(FLOW_BUILD)/eco_swap.odb: $(FLOW_BUILD)/eco_swap.sum
 	$(OPENROAD) flow/eco_swap.tcl > $(FLOW_BUILD)/eco_swap.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_swap.log; exit 1)
@@ -142,13 +137,18 @@ $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/views.sum
 	@for log in views_check views_check_gds views_check_func views_check_shift; do tail -1 $(FLOW_BUILD)/$$log.log; done
 	touch $@
 
-# clock insertion table of the integration notes. The clock tree script's
-# verdict on skew does not matter here, only the table it writes before it.
-insertion-table: $(FLOW_BUILD)/final.odb
+# clock insertion table of the integration notes, from a named final
+# database and its SPEF, so that delivered views can be read without the
+# flow. The clock tree script's verdict on skew does not matter here, only
+# the table it writes before it.
+INSERTION_DB ?= $(FLOW_BUILD)/final.odb
+INSERTION_SPEF ?= $(FLOW_BUILD)/final.spef
+insertion-table:
 	@test -n "$(RUN)" || (echo "insertion-table: name the run, as in RUN='run 11'"; exit 1)
+	@for file in $(INSERTION_DB) $(INSERTION_SPEF); do test -f $$file || { echo "insertion-table: no $$file"; exit 1; }; done
 	@mkdir -p build/own/clock
 	@rm -f build/own/clock/clock_insertion.csv
-	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef INSERTION_FROM_PIN=1 $(OPENROAD) scripts/clock_tree_report.tcl > build/own/insertion_table.log 2>&1; \
+	CHECK_DB=$(INSERTION_DB) CHECK_SPEF=$(INSERTION_SPEF) INSERTION_FROM_PIN=1 $(OPENROAD) scripts/clock_tree_report.tcl > build/own/insertion_table.log 2>&1; \
 	grep '^hand-off table' build/own/insertion_table.log || (tail -20 build/own/insertion_table.log; exit 1)
 	$(PYTHON) scripts/insertion_table.py build/own/clock/clock_insertion.csv doc/insertion_table.rst "$(RUN)"
 

@@ -2,7 +2,14 @@ source flow/load.tcl
 source flow/clock_arrivals.tcl
 load_stage eco_renamed
 set ::clock_tree_built 1
+
+# the data inputs are timed without the budgets' driver, as a top times
+# the block's views, so that hold repair leaves no input to the top. The
+# clock inputs keep it, since the insertion target counts from the
+# driven port.
+set ::timing_model 1
 read_constraints
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
 set_parasitics
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
 
@@ -127,13 +134,15 @@ foreach inst [$block getInsts] {
 # the clock tree stage had sized on placement estimates. The chain buffer
 # that drives such sinks directly is taken out: its loads move to its input
 # net, one chain step earlier. Only a buffer whose loads are all register
-# clock pins is taken out, so that no other branch moves. The estimate
-# that follows is short of the routed delay, since the moved loads have
-# no wire in the extracted parasitics: a changed net loses them. Each such
-# net gets the extracted wire capacitance of both nets as a load at its
-# driver, which leaves out the wires' resistance.
+# clock pins is taken out, so that no other branch moves. A merged net has
+# no extracted parasitics, so it is timed with a pi model that holds the
+# extracted wire capacitance of both nets at its driver and, at each load,
+# the wire delay that the extraction gave from the driver (through the
+# removed buffer's input wire for a moved load), at SS and at FF.
 set eco_bypass_rounds 2
+set merged_wire_cap {}
 proc net_wire_cap {name} {
+  if {[dict exists $::merged_wire_cap $name]} { return [dict get $::merged_wire_cap $name] }
   sta::redirect_string_begin
   report_net -digits 3 $name
   set report [sta::redirect_string_end]
@@ -142,21 +151,72 @@ proc net_wire_cap {name} {
   }
   return $cap
 }
-proc bypass_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set wire_cap [expr {[net_wire_cap [$input getName]] + [net_wire_cap [$output getName]]}]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    $iterm disconnect
-    $iterm connect $input
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm Y] disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  set_load $wire_cap [get_nets [$input getName]]
-  return [$input getName]
+  error "eco clock bypass: no driver on [$net getName]"
+}
+# the rising edge of clk at a pin, late at SS or early at FF, in ps
+proc clock_arrival {pin scene} {
+  set min_max [expr {$scene eq "slow" ? "max" : "min"}]
+  set found ""
+  set paths [[lindex [[get_pins $pin] vertices] 0] path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ $scene \\S+ clk \\^ \\(clock" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($min_max eq "max" ? $arrival > $found : $arrival < $found)} { set found $arrival }
+  }
+  $paths finish
+  if {$found eq ""} { error "eco clock bypass: no clock arrival at $pin at $scene" }
+  return $found
+}
+# buffers taken out of one net, and the wire that the net keeps
+proc bypass_net {input buffers} {
+  set driver [pin_name [net_driver $input]]
+  set wire_cap [net_wire_cap [$input getName]]
+  set delays {}
+  foreach scene {slow fast} {
+    set start [clock_arrival $driver $scene]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] in $buffers} continue
+      dict set delays $scene [pin_name $iterm] [expr {[clock_arrival [pin_name $iterm] $scene] - $start}]
+    }
+    foreach buffer $buffers {
+      set name [$buffer getName]
+      set input_wire [expr {[clock_arrival $name/A $scene] - $start}]
+      set output_start [clock_arrival $name/Y $scene]
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        dict set delays $scene [pin_name $iterm] [expr {$input_wire + [clock_arrival [pin_name $iterm] $scene] - $output_start}]
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set wire_cap [expr {$wire_cap + [net_wire_cap [$output getName]]}]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  dict set ::merged_wire_cap [$input getName] $wire_cap
+  foreach scene {slow fast} {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    sta::set_pi_model $driver [expr {max($wire_cap, 1e-3)}] 1e-3 1e-3
+    dict for {load delay} [dict get $delays $scene] {
+      sta::set_elmore -[expr {$scene eq "slow" ? "max" : "min"}] $driver $load [expr {max($delay, 1e-3)}]
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene slow]
+  return $delays
 }
 proc register_loads_only {buffer} {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -167,6 +227,7 @@ proc register_loads_only {buffer} {
 }
 set bypassed 0
 set bypass_nets {}
+set bypass_wires {}
 for {set round 0} {$round < $eco_bypass_rounds} {incr round} {
   update_clock_arrivals
   set remove {}
@@ -188,12 +249,30 @@ for {set round 0} {$round < $eco_bypass_rounds} {incr round} {
   puts [format "eco clock bypass round %d: latest %.1f ps, %d sinks over %.1f ps, %d chain buffers to take out" \
     $round $latest $late $eco_insertion_target [dict size $remove]]
   if {![dict size $remove]} break
+  set by_net {}
   dict for {name buffer} $remove {
-    dict set bypass_nets [bypass_buffer $buffer] 1
-    incr bypassed
+    dict lappend by_net [[[$buffer findITerm A] getNet] getName] $buffer
+  }
+  dict for {net_name buffers} $by_net {
+    set delays [bypass_net [$block findNet $net_name] $buffers]
+    dict for {load delay} [dict get $delays slow] { dict set bypass_wires $load $delay }
+    dict set bypass_nets $net_name 1
+    incr bypassed [llength $buffers]
   }
 }
 puts "eco clock bypass: $bypassed chain buffers taken out"
+if {$bypassed} {
+  update_clock_arrivals
+  set latest_pin ""
+  set latest 0
+  dict for {load delay} $bypass_wires {
+    set arrival [late_arrival [get_pins $load]]
+    if {$arrival > $latest} { set latest $arrival; set latest_pin $load }
+  }
+  set wires [lsort -real [dict values $bypass_wires]]
+  puts [format "eco clock bypass: latest moved sink %s at %.1f ps, its wire %.1f ps; wires from the driver %.1f ps median, %.1f ps largest" \
+    $latest_pin $latest [dict get $bypass_wires $latest_pin] [lindex $wires [expr {[llength $wires] / 2}]] [lindex $wires end]]
+}
 
 # early branches. The floor is the latest sink less the skew budget, and a
 # memory aims to lead its tile's registers as at the clock tree stage, but
@@ -376,13 +455,14 @@ report_clock_arrivals $build_dir/clock_tree_eco_estimate.txt tile_of
 set slower [dict create SL L L R]
 proc flavour {master} { return [lindex [split [$master getName] _] end] }
 proc setup_floor {} { return [expr {min(0.0, [sta::worst_slack_cmd max])}] }
+set eco_hold_swap_setup_floor 30.0
 set swapped_hold 0
 for {set round 0} {$round < 6 && [sta::worst_slack_cmd min] < $eco_hold_margin} {incr round} {
   set floor [setup_floor]
   set changed 0
   # the paths are read out as pin names first: a swap invalidates them
   set paths {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin * 1e12}] -group_path_count 2000 -endpoint_path_count 1] {
     set outputs {}
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] eq "output"} { lappend outputs [get_full_name $pin] }
@@ -401,7 +481,8 @@ for {set round 0} {$round < 6 && [sta::worst_slack_cmd min] < $eco_hold_margin} 
       set slack [get_property $pin slack_max]
       if {$best eq "" || $slack > $best_slack} { set best $inst; set best_slack $slack }
     }
-    if {$best eq "" || $best_slack < 30e-12} continue
+    # slack_max is in the SDC's unit, ps
+    if {$best eq "" || $best_slack < $eco_hold_swap_setup_floor} continue
     set old [$best getMaster]
     regsub {_[A-Z]+$} [$old getName] _[dict get $slower [flavour $old]] new_name
     replace_cell [get_cells [$best getName]] [lib_cell $new_name]

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 proc read_kit {{corners {slow fast}}} {
-  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs typical_libs macro_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 

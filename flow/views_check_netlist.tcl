@@ -69,4 +69,29 @@ report_checks -corner slow -path_delay max -format end -group_path_count 3
 report_checks -corner fast -path_delay min -format end -group_path_count 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# a hard macro carries its own input hold: without the budgets' driver, no
+# path from an input may miss hold at either corner, nor any other path
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk hclk}} { lappend inputs $port }
+}
+set misses {}
+foreach corner $corners {
+  set worst_input ""
+  foreach path_end [find_timing_paths -from $inputs -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$worst_input eq "" || $slack < $worst_input} {
+      set worst_input $slack
+      set input_end [get_full_name [[$path_end path] pin]]
+    }
+  }
+  if {$worst_input eq ""} { fail "no hold path from an input at $corner" }
+  puts [format "views_check_netlist: %s %s hold from the inputs %.1f ps at %s, setup %.1f ps, hold %.1f ps" $mode $corner \
+    $worst_input $input_end [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  foreach check {max min} {
+    if {[sta::worst_slack -$check -scene $corner] < 0} { lappend misses "[expr {$check eq "max" ? "setup" : "hold"}] at $corner" }
+  }
+}
+if {[llength $misses]} { fail "negative slack: [join $misses {, }]" }
 puts "views_check_netlist: PASS $netlist, $sdc and the slow and fast SPEF read back"
