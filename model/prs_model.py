@@ -524,6 +524,19 @@ def steer_head(table, root, length, rng, plan=None, preset=None):
     return bytes(data)
 
 
+def split_key_head(bit):
+    """Three-beat head over the limits graph: row 6 at offset 0, then row 19
+    with a key one bit off its exact value in the upper byte, which must take
+    the default. Both keys straddle a head buffer row."""
+    rng = random.Random(0x5A3C + bit)
+    data = [rng.randrange(256) for _ in range(96)]
+    data[0] = 0x20 | rng.randrange(16)
+    data[31], data[32] = 0xA5, 0xC3
+    data[63], data[64] = 0x5A ^ (1 << bit), 0x3C
+    data[79] &= 0xFE
+    return bytes(data)
+
+
 class Template:
     def __init__(self, name, head):
         assert 1 <= len(head) <= 256
@@ -543,7 +556,7 @@ class Template:
 RUNS = ["workload", "saturate", "idle", "patch", "first_graph", "limits",
         "order", "reset_core", "reset_host", "reset_both", "refcount", "random"]
 
-MAX_TEMPLATES = 128
+MAX_TEMPLATES = 136
 SCRIPT_STEPS = 64
 POOL_SLOTS = 64
 
@@ -553,7 +566,7 @@ MODE_PLAIN, MODE_OFFSET, MODE_BUSY, MODE_IDLE_PORT, MODE_IDLE_PORT0, \
 
 FIX_NONE, FIX_ROOT, FIX_FREE_ROW = range(3)
 
-POOLS = ["workload", "mixed", "order", "limits"]
+POOLS = ["workload", "mixed", "order", "limits", "split"]
 SECTIONS = ["no_graph", "limits", "malformed", "full", "random"]
 
 
@@ -847,6 +860,11 @@ def build_cases(seed=20240611):
             break
     for made, head in enumerate(chosen):
         cases.add_template("limits%d" % made, head, "limits")
+    for bit in range(8):
+        head = split_key_head(bit)
+        result = limits.parse(head)
+        assert result.status == OK and list(result.ids)[2:] == [0xC0, 0xC1, 0xC2, 0xC3]
+        cases.add_template("split%d" % bit, head, "split")
     results = [limits.parse(head) for head in chosen]
     assert {OK, MISS, MAX_HEADERS, PAST_END, KEY_PAST_END} <= {r.status for r in results}
     assert any(r.count == 12 and r.status == OK for r in results)
