@@ -3,13 +3,16 @@
 module tb_volturno_prs;
 
   localparam int PORTS = 6;
-  localparam int TEMPLATES = 128;
+  localparam int TEMPLATES = 136;
   localparam int GRAPHS = 64;
   localparam int STEPS = 64;
   localparam int POOL_SLOTS = 64;
   localparam int SECTIONS = 5;
   localparam int RUNS = 12;
   localparam int GENERATIONS = 1024;
+  // the design's default; tests/bench_contexts.sh changes it with the instance
+  localparam int CONTEXTS = 4;
+  localparam int RESULT_ENTRIES = CONTEXTS + 1;
 
   localparam logic [31:0] ID_VALUE = 32'h5052_5301;
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -27,7 +30,8 @@ module tb_volturno_prs;
   localparam int RUN_WORKLOAD = 0, RUN_SATURATE = 1, RUN_IDLE = 2, RUN_PATCH = 3,
                  RUN_FIRST_GRAPH = 4, RUN_LIMITS = 5, RUN_ORDER = 6, RUN_RESET_CORE = 7,
                  RUN_RESET_HOST = 8, RUN_RESET_BOTH = 9, RUN_REFCOUNT = 10, RUN_RANDOM = 11;
-  localparam int POOL_WORKLOAD = 0, POOL_MIXED = 1, POOL_ORDER = 2, POOL_LIMITS = 3;
+  localparam int POOL_WORKLOAD = 0, POOL_MIXED = 1, POOL_ORDER = 2, POOL_LIMITS = 3,
+                 POOL_SPLIT = 4;
   localparam int SEC_NO_GRAPH = 0, SEC_LIMITS = 1, SEC_MALFORMED = 2, SEC_FULL = 3,
                  SEC_RANDOM = 4;
   localparam int MODE_PLAIN = 0, MODE_OFFSET = 1, MODE_BUSY = 2, MODE_IDLE_PORT = 3,
@@ -202,7 +206,7 @@ module tb_volturno_prs;
   logic [31:0] patch_mem [128];
   logic [43:0] script_mem [RUNS * STEPS];
   logic [175:0] refs_mem [RUNS * STEPS];
-  logic [7:0] pool_mem [4 * POOL_SLOTS];
+  logic [7:0] pool_mem [5 * POOL_SLOTS];
   logic [31:0] stream_mem [8192];
   logic [31:0] stream_index_mem [SECTIONS * PORTS];
 
@@ -370,7 +374,7 @@ module tb_volturno_prs;
 
   typedef struct packed {
     logic [1:0] kind;
-    logic [6:0] template_index;
+    logic [7:0] template_index;
     logic [15:0] generation;
   } expect_t;
 
@@ -433,11 +437,13 @@ module tb_volturno_prs;
   int beats_sent [PORTS] = '{default: 0};
   int eops_sent [PORTS] = '{default: 0};
   int results_seen [PORTS] = '{default: 0};
+  int results_since_reset [PORTS] = '{default: 0};
   longint results_total = 0;
   longint results_checked = 0;
   int version_errors = 0;
 
   bit checks_on = 1'b0;
+  bit idle_window = 1'b0;
 
   // core reset bookkeeping, written where the bench drives rst_n
 
@@ -449,6 +455,7 @@ module tb_volturno_prs;
     for (int p = 0; p < PORTS; p++) begin
       expect_head[p] = expect_tail[p];
       result_waiting[p] = 1'b0;
+      results_since_reset[p] = 0;
     end
     new_empty_generation();
     core_killed = 1'b1;
@@ -477,6 +484,7 @@ module tb_volturno_prs;
     bit matched;
     int graph;
     results_seen[p]++;
+    results_since_reset[p]++;
     results_total++;
     if (outstanding(p) == 0)
       return;
@@ -535,6 +543,13 @@ module tb_volturno_prs;
     if (res_valid[p] && !result_waiting[p] && outstanding(p) == 0)
       fail($sformatf("port %0d: result offered with no packet waiting for one: %s",
                      p, describe(observed)));
+    // Until each result entry has been taken once after a reset, an idle port
+    // shows an entry that still holds its reset value.
+    if (!res_valid[p] && core_killed && rst_n && clk_edges - core_rise_edges > RESULT_STOP_EDGES &&
+        outstanding(p) == 0 && results_since_reset[p] < RESULT_ENTRIES &&
+        {res_version[p], observed} != 200'd0)
+      fail($sformatf("port %0d: idle result fields read %s v%0d after %0d results since reset",
+                     p, describe(observed), res_version[p], results_since_reset[p]));
     result_waiting[p] = 1'b0;
     if (res_valid[p]) begin
       if (res_ready[p])
@@ -621,7 +636,7 @@ module tb_volturno_prs;
   function automatic void beat_accepted(int p);
     beats_sent[p]++;
     if (pkt_sop[p] && beat_kind[p] != KIND_NONE) begin
-      expect_push(p, '{kind: 2'(beat_kind[p]), template_index: 7'(beat_template[p]),
+      expect_push(p, '{kind: 2'(beat_kind[p]), template_index: 8'(beat_template[p]),
                        generation: 16'(generation_done)});
       heads_sent[p]++;
     end
@@ -1406,10 +1421,21 @@ module tb_volturno_prs;
     wait_cycles(50);
     seen = results_total;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    idle_window = 1'b1;
     wait_cycles(2000);
+    idle_window = 1'b0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (results_total != seen)
       fail("a result appeared with no traffic");
+
+    // single heads, so that every result entry is seen at rest once
+    for (int head = 0; head < RESULT_ENTRIES - 1; head++) begin
+      for (int p = 0; p < PORTS; p++)
+        start_pool(p, POOL_WORKLOAD, PICK_CYCLE, 0, 0, 1);
+      for (int p = 0; p < PORTS; p++)
+        wait_port_quiet(p, 2000);
+      wait_cycles(8);
+    end
   endtask
 
   task automatic run_patch();
@@ -1479,6 +1505,10 @@ module tb_volturno_prs;
     drain();
     do_step(0);
     play_section(SEC_LIMITS);
+    drain();
+    // split keys with random gaps, so that beat writes land in their second rounds
+    start_all(POOL_SPLIT, PICK_RANDOM, 0, 6);
+    wait_cycles(2500);
     drain();
     play_section(SEC_MALFORMED);
     drain();

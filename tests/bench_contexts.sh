@@ -16,7 +16,8 @@ status=0
 for contexts in ${@:-3 4 5}; do
   area=build/bench/contexts/c$contexts
   mkdir -p $area/logs
-  sed "s/^  volturno_prs dut (/  volturno_prs #(.CONTEXTS($contexts)) dut (/" \
+  sed -e "s/^  volturno_prs dut (/  volturno_prs #(.CONTEXTS($contexts)) dut (/" \
+      -e "s/^  localparam int CONTEXTS = 4;/  localparam int CONTEXTS = $contexts;/" \
     tb/tb_volturno_prs.sv > $area/tb_volturno_prs.sv
   if ! grep -q "CONTEXTS($contexts)" $area/tb_volturno_prs.sv; then
     echo "CONTEXTS=$contexts: could not set the parameter in the testbench copy"
