@@ -88,3 +88,9 @@ reason = "held stable from the request toggle until the acknowledge; the core ha
 scheme = "qualified"
 from = ["u_bridge.u_core.response_error_reg", "u_bridge.u_core.response_rdata[*]_reg"]
 reason = "held stable from the acknowledge toggle until the next request; the slave loads them on the synchronized toggle"
+
+# clock gate enables, seen only at the kit cells inside the block
+[[extra_bench]]
+top = "tb_volturno_prs"
+files = ["tb/tb_volturno_prs.sv", "tb/tb_gate_check.sv"]
+plusargs = ["+test=idle"]
