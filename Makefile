@@ -138,11 +138,11 @@ $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/views.sum
 	touch $@
 
 # clock insertion table of the integration notes, from a named final
-# database and its SPEF, so that delivered views can be read without the
-# flow. The clock tree script's verdict on skew does not matter here, only
+# database and the SPEF beside it (or one named), so that delivered views
+# can be read without the flow. The clock tree script's verdict on skew does not matter here, only
 # the table it writes before it.
 INSERTION_DB ?= $(FLOW_BUILD)/final.odb
-INSERTION_SPEF ?= $(FLOW_BUILD)/final.spef
+INSERTION_SPEF ?= $(basename $(INSERTION_DB)).spef
 insertion-table:
 	@test -n "$(RUN)" || (echo "insertion-table: name the run, as in RUN='run 11'"; exit 1)
 	@for file in $(INSERTION_DB) $(INSERTION_SPEF); do test -f $$file || { echo "insertion-table: no $$file"; exit 1; }; done

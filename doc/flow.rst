@@ -363,6 +363,12 @@ clock buffer's name, writes ``eco_renamed.odb`` and then extracts
 such a net for a pin of the buffer and dropped it (``STA-1652``).
 
 ``flow/eco.tcl`` reads the renamed database and that SPEF at both corners.
+It times the data inputs without the budgets' input driver, as a top level
+times the block's views, so that its hold repair leaves no input path that
+misses hold there. The clock inputs keep the driver, since the insertion
+target counts from the driven port. Setup at the inputs is then timed a
+few picoseconds early, against several hundred picoseconds of slack, and
+every later stage and sign-off time the inputs with the driver again.
 Its first steps change the threshold flavour of cells and then take out
 the balancing buffer that drives each group still late. ASAP7's LVT, RVT
 and SLVT views of a cell share one footprint and pin geometry, so a swap
@@ -379,14 +385,16 @@ changes no wire.
   clock pin. The loads move to the buffer's input net and the buffer is
   removed, which takes one chain step off the group. This runs after the
   incremental router has started (below), for up to two rounds. A changed
-  net loses its extracted parasitics, so each such net is timed with the
-  extracted wire capacitance of the two nets it joins, as one load at its
-  driver; the wires' resistance is left out, so the estimate is early;
+  net loses its extracted parasitics, so each merged net is timed with a
+  pi model that holds the extracted wire capacitance of the two nets it
+  joins at its driver, and each of its loads gets the wire delay that the
+  extraction gave from the driver to it, through the removed buffer's
+  input wire for a moved load. Both are set at SS and at FF (review row
+  F9);
 * hold: on each path with less than 2 ps of hold slack, the data cell with
-  the most setup slack takes the next slower flavour (the script's 30 ps
-  floor on that slack is compared in the wrong unit and so is 0 ps, review
-  row F16), SLVT
-  to LVT or LVT to RVT, and is swapped back if setup then fails anywhere.
+  the most setup slack, if that is at least 30 ps, takes the next slower
+  flavour, SLVT to LVT or LVT to RVT, and is swapped back if setup then
+  fails anywhere.
 
 Between the two, early branches of ``clk`` are slowed on the extracted
 arrivals. The floor is the latest sink less ``clock_skew_limit`` (80 ps, the
@@ -439,17 +447,27 @@ The router's first passes visit the whole die while they route only
 those nets, so the route takes about 25 minutes and 33 GB however small
 the change. The session saves the placed and globally routed database as
 ``eco_placed.odb``, and ``flow/eco_route.tcl`` routes it in a session of
-its own. If the router stops on a pin without an access point
-(``DRT-1231``), that pin's net is listed in ``eco_blocked.txt`` and the
-route starts again in a new session from ``eco_placed.odb``, with the listed
-nets' wires removed, for up to six attempts. Each stop comes in the first
-or second optimization pass, 11 to 15 minutes in, on the scan-enable pin
-of a register whose nets the ECO did not touch (``header_id[426]_reg/SE``
-of tile 2 in run 12 and in the first attempt of the trial on run 12's
-route, then ``s3_round[87]_reg/SE`` of tile 3 in its second attempt). A second route in the same session
-kept the stopped route's markers and ended with exactly their count (211
-violations in run 11, 263 in run 12). The route saves ``eco.odb`` and fails
-if routing violations are left.
+its own.
+
+The router's incremental passes take a pin into every worker whose route
+box holds a via or a truncated wire end of the pin's net on the pin, and
+stop (``DRT-1231``) when none of the pin's access points lies in that box.
+Route boxes are closed and start on gcell lines, so a via or wire end that
+lies exactly on a gcell line puts the pin into the workers on both sides.
+In runs 12 and 13 the route stopped so, 11 to 26 minutes in, on the
+scan-enable pins of ``header_id[426]_reg`` in tile 2 (on the line, its
+access point 9 nm west of it) and then of ``s3_round[87]_reg`` in tile 3,
+and passed once their nets were routed again in a new session. Before it
+routes, ``flow/eco_route.tcl`` therefore runs the router's pin access on
+the placed ECO and, with ``flow/eco_access.tcl``, lists every pin of a
+routed net with such a via or wire end on a gcell line while its preferred
+access point lies off that line. Those nets lose their wires and are routed
+from their guides with the ECO's nets. On run 13's ECO placement ten pins
+match, both pins where the route had stopped among them. The route runs
+once; a stop fails the stage and names the pin and its net. A second route
+in the same session kept the stopped route's markers and ended with exactly
+their count (211 violations in run 11, 263 in run 12). The route saves
+``eco.odb`` and fails if routing violations are left.
 
 In this session new nets have no parasitics and are timed by wire load
 (``EST-0027``), and a net whose pins changed loses the parasitics of its
@@ -472,21 +490,24 @@ The routed ECO moves slack by a few picoseconds against its own estimate:
 in run 12 the ECO estimated setup +0.7 ps and hold +4.0 ps, and the routed
 database read setup -0.3 ps at one clock gate's enable and hold -3.1 ps at
 two registers, as sign-off did to the tenth of a picosecond.
-``flow/eco_swap.tcl`` reads ``eco.odb`` with ``eco.spef`` at both corners
+``flow/eco_swap.tcl`` reads ``eco.odb`` with ``eco.spef`` at SS, FF and TT
 and mends such misses by threshold swaps alone, which change no wire, so
-nothing is routed again and the extraction stays valid. For each endpoint
-below 1 ps of setup slack at the slow corner, the cells of its worst path
-(data cells and the launching register; no clock buffer, clock gate or
-memory) take the next faster flavour, least setup slack first; for each
-endpoint below 1 ps of hold slack at either corner, the cells with the most
-setup slack take the next slower flavour. A swap stays only if its endpoint
-gains and neither setup at the slow corner nor hold at either corner falls
-below the lower of its margin and the worst slack before the swap;
-otherwise it is undone. The typical corner is not timed here (review row
-F13). Up to
-four rounds run for each check, and the stage saves ``eco_swap.odb``, from
-which ``final`` starts. On run 12's routed ECO it swapped 11 cells and gave
-setup +7.8 ps and hold +1.0 ps at the fast corner.
+nothing is routed again and the extraction stays valid. ``eco.odb`` and
+``eco.spef`` are one make target and are removed together when any step of
+the ECO fails, and the stage fails if a net with a driver and a load has no
+parasitics in the SPEF. For each endpoint below 1 ps of setup slack at SS,
+the cells of its worst path (data cells and the launching register; no
+clock buffer, clock gate or memory) take the next faster flavour, RVT
+cells before LVT cells and then least setup slack first. For each endpoint
+below 1 ps of hold slack at FF, the cells with the most setup slack take
+the next slower flavour. A swap stays only if its own endpoint gains, no
+endpoint below the margin of either check loses slack at any of the three
+corners, and no total negative slack grows; otherwise it is undone. Up to
+four rounds run for each check. The stage writes the worst slack, the
+failing endpoints and the total negative slack of both checks at each
+corner before and after, every endpoint left below zero, and the SLVT
+count to ``eco_swap.rpt``, and saves ``eco_swap.odb``, from which
+``final`` starts.
 
 Constraints
 -----------

@@ -384,7 +384,10 @@ fails when one cannot be read:
 * ``flow/views_check_netlist.tcl`` links the netlist (``func``) and the
   netlist with supplies (``shift``) over the kit, reads the mode's SDC and
   both SPEF files, and fails on any warning from those reads, on a loaded
-  net without parasitics, or on fewer than two clocks.
+  net without parasitics, on fewer than two clocks, or on negative setup or
+  hold at either corner. It times the ports without a driver, as the top
+  will, and prints the worst hold slack of a path from an input at each
+  corner. On run 13's views it fails (hold -2.8 ps at FF in ``func``).
 
 Every read-back of run 13 passes. The abstract has 2,932 signal pins and
 its supplies on M8 and M9, and the layout's top cell spans the abstract's

@@ -3,13 +3,14 @@ source flow/clock_arrivals.tcl
 load_stage eco_renamed
 set ::clock_tree_built 1
 
-# the data inputs are timed without the budgets' driver, as a top times
-# the block's views, so that hold repair leaves no input to the top. The
-# clock inputs keep it, since the insertion target counts from the
-# driven port.
+# the data and scan inputs are timed without the budgets' driver, as a
+# top times the block's views, so that hold repair leaves no input to the
+# top. The clocks keep it, since the insertion target counts from the
+# driven port, and so do the test controls and resets, which the views
+# hold constant or do not time for hold.
 set ::timing_model 1
 read_constraints
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk scan_en test_mode rst_n hresetn}]
 set_parasitics
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
 
@@ -138,7 +139,9 @@ foreach inst [$block getInsts] {
 # no extracted parasitics, so it is timed with a pi model that holds the
 # extracted wire capacitance of both nets at its driver and, at each load,
 # the wire delay that the extraction gave from the driver (through the
-# removed buffer's input wire for a moved load), at SS and at FF.
+# removed buffer's input wire for a moved load), late and early at SS and
+# at FF. The measured delays carry the net derates, which the annotated
+# ones get again, so they are divided by them.
 set eco_bypass_rounds 2
 set merged_wire_cap {}
 proc net_wire_cap {name} {
@@ -158,9 +161,9 @@ proc net_driver {net} {
   }
   error "eco clock bypass: no driver on [$net getName]"
 }
-# the rising edge of clk at a pin, late at SS or early at FF, in ps
-proc clock_arrival {pin scene} {
-  set min_max [expr {$scene eq "slow" ? "max" : "min"}]
+# the rising edge of clk at a pin, late (max) or early (min), in ps
+set net_derate [dict create max 1.05 min 0.95]
+proc clock_arrival {pin scene min_max} {
   set found ""
   set paths [[lindex [[get_pins $pin] vertices] 0] path_iterator rise $min_max]
   while {[$paths has_next]} {
@@ -179,18 +182,24 @@ proc bypass_net {input buffers} {
   set wire_cap [net_wire_cap [$input getName]]
   set delays {}
   foreach scene {slow fast} {
-    set start [clock_arrival $driver $scene]
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getInst] in $buffers} continue
-      dict set delays $scene [pin_name $iterm] [expr {[clock_arrival [pin_name $iterm] $scene] - $start}]
-    }
-    foreach buffer $buffers {
-      set name [$buffer getName]
-      set input_wire [expr {[clock_arrival $name/A $scene] - $start}]
-      set output_start [clock_arrival $name/Y $scene]
-      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        dict set delays $scene [pin_name $iterm] [expr {$input_wire + [clock_arrival [pin_name $iterm] $scene] - $output_start}]
+    foreach min_max {max min} {
+      set start [clock_arrival $driver $scene $min_max]
+      set derate [dict get $::net_derate $min_max]
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] in $buffers} continue
+        set load [pin_name $iterm]
+        dict set delays $scene $min_max $load [expr {([clock_arrival $load $scene $min_max] - $start) / $derate}]
+      }
+      foreach buffer $buffers {
+        set name [$buffer getName]
+        set input_wire [expr {[clock_arrival $name/A $scene $min_max] - $start}]
+        set output_start [clock_arrival $name/Y $scene $min_max]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          if {[$iterm getInst] eq $buffer} continue
+          set load [pin_name $iterm]
+          dict set delays $scene $min_max $load \
+            [expr {($input_wire + [clock_arrival $load $scene $min_max] - $output_start) / $derate}]
+        }
       }
     }
   }
@@ -211,8 +220,10 @@ proc bypass_net {input buffers} {
   foreach scene {slow fast} {
     sta::set_cmd_scene [sta::find_scene $scene]
     sta::set_pi_model $driver [expr {max($wire_cap, 1e-3)}] 1e-3 1e-3
-    dict for {load delay} [dict get $delays $scene] {
-      sta::set_elmore -[expr {$scene eq "slow" ? "max" : "min"}] $driver $load [expr {max($delay, 1e-3)}]
+    foreach min_max {max min} {
+      dict for {load delay} [dict get $delays $scene $min_max] {
+        sta::set_elmore -$min_max $driver $load [expr {max($delay, 1e-3)}]
+      }
     }
   }
   sta::set_cmd_scene [sta::find_scene slow]
@@ -255,7 +266,7 @@ for {set round 0} {$round < $eco_bypass_rounds} {incr round} {
   }
   dict for {net_name buffers} $by_net {
     set delays [bypass_net [$block findNet $net_name] $buffers]
-    dict for {load delay} [dict get $delays slow] { dict set bypass_wires $load $delay }
+    dict for {load delay} [dict get $delays slow max] { dict set bypass_wires $load $delay }
     dict set bypass_nets $net_name 1
     incr bypassed [llength $buffers]
   }

@@ -28,8 +28,8 @@ if {[llength $unannotated]} {
 # endpoints (run 12: setup -0.3 ps at one clock gate enable, hold -3.1 ps
 # at two registers). Each is mended on the routed database by threshold
 # swaps on its own path: a setup miss takes a faster flavour, a hold miss
-# a slower one, a cell at a time. Setup is mended at SS and hold at FF,
-# and every swap is judged at SS, FF and TT.
+# a slower one, a cell at a time. Setup is mended at SS and hold at FF, TT
+# and SS in turn, and every swap is judged at all three.
 set swap_setup_margin 1.0
 set swap_hold_margin 1.0
 set swap_rounds 4
@@ -153,9 +153,8 @@ proc path_cells {outputs} {
 }
 
 set swaps 0
-foreach check {setup hold} {
+foreach {check scene} {setup slow hold fast hold typical hold slow} {
   set margin [set swap_${check}_margin]
-  set scene [expr {$check eq "setup" ? "slow" : "fast"}]
   set table [expr {$check eq "setup" ? $faster : $slower}]
   for {set round 0} {$round < $swap_rounds} {incr round} {
     set found {}
@@ -196,7 +195,7 @@ foreach check {setup hold} {
         }
       }
     }
-    puts "eco swap $check round $round: [expr {[llength $ends] / 2}] endpoints below $margin ps, $changed cells swapped"
+    puts "eco swap $check at $scene round $round: [expr {[llength $ends] / 2}] endpoints below $margin ps, $changed cells swapped"
     incr swaps $changed
     if {!$changed} break
   }
