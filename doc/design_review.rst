@@ -332,13 +332,17 @@ top-level testbench (``doc/verification.rst``).
        register is the case at risk, because its capture clock is estimated
        early.
      - minor
-     - Proposed: the bypass adds the extracted wire delay of the removed
-       buffer's output net to each moved sink's estimate before it is
-       compared with 345 ps, and the ECO log lists the latest bypassed sink
-       with that delay.
+     - Applied for release 1.2: each merged net is timed with a pi model
+       that holds both nets' extracted wire capacitance at its driver, and
+       each load gets the extracted wire delay from the driver, through the
+       removed buffer's input wire for a moved load, late and early at SS
+       and at FF, divided by the net derates (row F18). The ECO log lists
+       the latest bypassed sink with its wire. In the second trial on run
+       13's route the latest moved sink came at 344.3 ps with 1.1 ps of
+       wire; the wires were 0.7 ps median and 3.7 ps largest.
      - the estimated and extracted columns of ``clock_tree_eco.txt``, the
        clock tree script at SS and hold at FF in the sign-off slack check,
-       next full run
+       run 14
    * - F10
      - The scan chains are walked from the latest leaf net to the earliest,
        so that a shift launches no earlier than it captures. The bypass
@@ -385,12 +389,13 @@ top-level testbench (``doc/verification.rst``).
        while the stage reports an unchanged worst slack. Any gain is
        accepted, however small.
      - moderate
-     - Proposed: a swap stays only if no endpoint below the margin loses
-       slack and the total negative slack of both checks does not grow.
-       The stage reports the failing endpoints and the total negative slack
-       before and after.
+     - Applied for release 1.2: a swap stays only if its endpoint gains, no
+       endpoint below the margin of either check loses slack at SS, FF or
+       TT, and no total negative slack grows. The stage writes the worst
+       slack, the failing endpoints and the total negative slack of both
+       checks at the three corners before and after to ``eco_swap.rpt``.
      - setup and hold totals in the sign-off slack check, the swap stage's
-       log, next full run
+       report, run 14
    * - F13
      - The swap stage times the slow and fast corners only. Sign-off also
        times setup and hold at the typical corner. A faster flavour on a
@@ -398,9 +403,11 @@ top-level testbench (``doc/verification.rst``).
        spread differs by corner (77.2 ps at TT against 84.6 ps at FF in run
        11f), so a hold path whose worst corner is TT is not guarded.
      - minor
-     - Proposed: the stage reads the typical libraries as a third corner
-       with ``eco.spef`` and holds hold at TT to the same floor.
-     - hold at TT in the sign-off slack check, next full run
+     - Applied for release 1.2: the stage reads the typical libraries as a
+       third corner with ``eco.spef``, judges every swap at TT as at SS and
+       FF, and looks for hold misses at FF, TT and SS in turn (row F24).
+     - hold at TT in the sign-off slack check, the swap stage's report,
+       run 14
    * - F14
      - The swap stage ends with its log line and saves ``eco_swap.odb``
        whether or not misses are left, and ``final`` and the GDS then go
@@ -411,12 +418,13 @@ top-level testbench (``doc/verification.rst``).
        either, so a net that the SPEF does not name is timed with no wire
        and its slack is optimistic.
      - minor
-     - Proposed: ``eco.odb`` and ``eco.spef`` are one grouped make target,
-       removed together on any failure. The stage fails on a net with a
-       driver and a load that the SPEF does not annotate, and writes the
-       endpoints left below zero to its own report.
-     - the swap stage's log and report, the sign-off slack check, next
-       full run
+     - Applied for release 1.2: ``eco.odb`` and ``eco.spef`` are one make
+       target, both removed before the ECO starts and on any failure of its
+       route or check. The stage fails on a loaded net that the SPEF does
+       not annotate, and writes the endpoints left below zero to
+       ``eco_swap.rpt``. It still saves its database when misses are left,
+       since sign-off judges them (row F24).
+     - the swap stage's log and report, the sign-off slack check, run 14
    * - F15
      - The setup swaps are ordered by the setup slack at each cell's
        output, which is almost the same for every cell of one path, and
@@ -427,9 +435,10 @@ top-level testbench (``doc/verification.rst``).
        and does not count SLVT cells. Run 12 had 10.79% SLVT against the
        specification's 28%, so the limit itself is far.
      - minor
-     - Proposed: the candidates are sorted by flavour, RVT first, then by
-       slack, and the stage writes its SLVT count.
-     - the SLVT share and idle power scripts, next full run
+     - Applied for release 1.2: setup candidates are sorted by flavour, RVT
+       first, then by slack, and the stage writes its SLVT count and area
+       share before and after.
+     - the SLVT share and idle power scripts, the swap stage's log, run 14
    * - F16
      - The ECO's hold swap skips a cell with less than ``30e-12`` of setup
        slack, but ``get_property ... slack_max`` returns the slack in the
@@ -440,10 +449,13 @@ top-level testbench (``doc/verification.rst``).
        misses, so this step has more to do (six cells in the trial of run
        13 on run 12's route).
      - minor
-     - Proposed: the threshold is written in ps (30), as the swap stage's
-       margins are.
+     - Applied for release 1.2: the floor is 30 ps. The same step searched
+       its paths with ``-slack_max 2e-12``, which ``find_timing_paths``
+       also reads in ps, so it looked only at paths below 0 ps instead of
+       below 2 ps; that margin is now passed in ps as well. In the trials on
+       run 13's route the step swapped 37 cells where run 13 swapped 6.
      - setup at SS after the hold swaps in the ECO log, the sign-off slack
-       check, next full run
+       check, run 14
    * - F17
      - The route of run 12's ECO and the first route in the trial of run 13
        on run 12's route stopped on the same pin without an access point,
@@ -454,8 +466,104 @@ top-level testbench (``doc/verification.rst``).
        to 15 minutes of a session of up to 33 GB, so six attempts can take
        an hour and a half and still fail.
      - minor
-     - Proposed: the ECO checks pin access of the cells next to its new
-       cells after ``detailed_placement`` and lists any pin without an
-       access point before routing. The retries stay as a workaround until
-       the cause is known.
-     - the ECO route logs, next full run
+     - Applied for release 1.2. The router's incremental passes take a pin
+       into every worker whose closed route box holds a via or truncated
+       wire end of the pin's net on the pin, and stop when none of the
+       pin's access points is inside. Both stops were of that kind: an M2
+       wire end of the scan-enable net lies exactly on a gcell line over
+       the pin (x 155.610 um and 196.650 um), with the access point 9 nm
+       west of it, at a worker boundary of the first and of the third pass.
+       After ``detailed_placement`` the route stage now runs the router's
+       pin access and routes again, from their guides, the nets of every
+       pin with a via or wire end on a gcell line while its access point
+       is off that line (``flow/eco_access.tcl``). On run 13's ECO
+       placement that is ten pins, both stopped pins among them. The route
+       runs once and a stop fails the stage, naming the pin and net. The
+       first trial on run 13's route routed clean on its first attempt in
+       28.5 minutes.
+     - the ECO route log, run 14
+   * - F18
+     - The first form of the F9 fix set each load's wire delay only late at
+       SS and early at FF. A pi model replaces the net's extracted network,
+       so early arrivals at SS and late arrivals at FF got no wire at all:
+       on run 13's final database a 40 ps wire set so on one leaf load read
+       42.0 ps late at SS and 38.0 ps early at FF, but 0 ps early at SS and
+       late at FF. Hold at FF times the capture clock late, so a path into a
+       bypassed register kept its capture clock early by the whole wire.
+       The measured delays were also derated a second time (about 0.2 ps on
+       the largest wire).
+     - moderate
+     - Applied before run 14: both sides are measured and set at both
+       corners, each divided by its net derate.
+     - hold at FF into the bypassed registers in the sign-off slack check,
+       ``clock_tree_eco.txt``, run 14
+   * - F19
+     - The ECO repairs hold at the data inputs without the budgets' driver,
+       but reads its SDC before the SPEF, while the views choose the port
+       delays' reference pins after it. On run 13's final database, read in
+       the ECO's order, ``pkt3_data[8]`` into ``capture_data[8]_reg/D`` had
+       -6.0 ps of hold at FF without the driver against -2.8 ps in the views
+       read-back, so the ECO was the more pessimistic there, with nothing to
+       hold the sign of that difference. The swap stage and sign-off time
+       with the driver, so a swap could take an input path below zero
+       without it.
+     - moderate
+     - None in the flow's order. The views read-back is a step of ``make
+       views``, which ``make signoff`` runs before the sign-off command, and
+       it now fails on negative hold from any input at either corner, so
+       such a miss stops the run before sign-off.
+     - the views read-back in ``func`` and ``shift``, run 14
+   * - F20
+     - In the first form of the input change the ECO also timed
+       ``scan_en``, ``test_mode`` and the resets without the driver. The
+       views hold the test controls constant and do not time the resets
+       for hold, so hold buffers on those paths (hold from ``scan_en`` read
+       +2.3 ps at SS without the driver, at least +15.9 ps with it) served
+       neither the views nor sign-off. Input nets also read less slew
+       without the driver (101 ps against 238 ps at ``pkt0_data[172]``).
+     - minor
+     - Applied before run 14: the clocks, test controls and resets keep the
+       driver. Slew and capacitance of the input nets are checked with the
+       driver by the ECO's check after routing.
+     - the ECO check's electrical count, sign-off's electrical check, run 14
+   * - F21
+     - The route has one attempt, so a stop on a pin that the prediction of
+       F17 misses fails the stage, and a rerun repeats it. The rule was
+       derived from two stops of one placement. It cannot see wires that
+       the router rips up and lays again before a later pass, it skips
+       pins without a preferred access point (none in run 13) and memory
+       pins, and a node on both an x and a y gcell line counts as reached
+       when the access point is on either line.
+     - moderate
+     - None beyond the stage's failure, which names the pin and net: a
+       retry that hides a miss of the rule is what this release removes.
+       The first trial routed clean on its first attempt.
+     - the ECO route logs of the trials and of run 14
+   * - F22
+     - The flow document and the README still described six route
+       attempts with ``eco_blocked.txt``, the lumped bypass and the hold
+       swap floor in the wrong unit, and named neither the ECO's timing of
+       the inputs without the driver nor the swap stage's three corners and
+       report.
+     - minor
+     - Applied: both documents follow the scripts of run 14.
+     - reading of the documents against the scripts
+   * - F23
+     - When only ``INSERTION_DB`` was given, ``make insertion-table`` read
+       it with the build folder's ``final.spef``. A database left by an
+       earlier run is read as readily and published under the ``RUN``
+       named.
+     - minor
+     - Applied: the SPEF defaults to the one beside the database. The run
+       name stays the user's.
+     - the table's header in the integration notes
+   * - F24
+     - The swap stage judged hold at SS, FF and TT but took hold candidates
+       from FF paths only, so a miss at TT or SS alone was reported and
+       never mended. It saves its database and passes with misses left.
+     - minor
+     - Applied: hold candidates come from FF, TT and SS in turn. The stage
+       still passes with misses left, which it lists in ``eco_swap.rpt``,
+       because sign-off judges them.
+     - the swap stage's report, setup and hold at every corner in the
+       sign-off slack check, run 14

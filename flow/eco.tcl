@@ -11,6 +11,24 @@ set ::clock_tree_built 1
 set ::timing_model 1
 read_constraints
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk scan_en test_mode rst_n hresetn}]
+
+# the views' modes count their port delays from different reference
+# registers. In the first trial on run 13's route, with the inputs repaired
+# to the 4 ps margin in this timing, the shift mode's views still read
+# -1.2 ps of hold at pkt4_valid, so the data and scan inputs are repaired
+# this far beyond their budget.
+set eco_input_hold_allowance 8
+set_input_delay {*}$::outside -min -$eco_input_hold_allowance [concat $::core_inputs $::core_scan_inputs]
+set_input_delay {*}$::host_side -min -$eco_input_hold_allowance [concat $::host_inputs [get_ports {scan_in[15]}]]
+foreach {port bound} {pkt0_valid 420 hwdata[0] 1100} {
+  sta::redirect_string_begin
+  report_checks -from [get_ports $port] -path_delay min_max -format full -digits 2
+  set report [sta::redirect_string_end]
+  if {![regexp "\\m$bound\\.00\\s+\\S+\\s+\\S+ input external delay" $report]
+      || ![regexp -- "-$eco_input_hold_allowance\\.00\\s+\\S+\\s+\\S+ input external delay" $report]} {
+    error "eco: the input delays of $port are not -$eco_input_hold_allowance ps early and $bound ps late:\n$report"
+  }
+}
 set_parasitics
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
 
