@@ -56,7 +56,8 @@ for test in idle workload; do
     > $work/${test}_dump.log 2>&1
   grep -q '^BENCH PASS' $work/${test}_dump.log || verdict FAIL "$test run with the dump fails, see $work/${test}_dump.log"
   grep -q "^FIGURE $from $start\$" $work/${test}_dump.log || verdict FAIL "$test window moved between the two runs"
-  python3 scripts/vcd_design.py $work/${test}_all.vcd $work/$test.vcd power_top.tb.dut > $work/${test}_vcd.log 2>&1 \
+  end_ps=$(awk -v ns=$end 'BEGIN { printf "%d", ns * 1000 }')
+  python3 scripts/vcd_design.py $work/${test}_all.vcd $work/$test.vcd power_top.tb.dut $end_ps > $work/${test}_vcd.log 2>&1 \
     || verdict FAIL "no design signals in the $test dump, see $work/${test}_vcd.log"
   rm -f $work/${test}_all.vcd
   echo "  $test window $start ns to $end ns"

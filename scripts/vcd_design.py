@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
 """Copy a VCD with only the signals at and below one scope.
 
-Usage: vcd_design.py IN.vcd OUT.vcd SCOPE   (SCOPE as power_top.tb.dut)
+Usage: vcd_design.py IN.vcd OUT.vcd SCOPE [END]   (SCOPE as power_top.tb.dut)
 
 The testbench's own variables (reals, strings, wide constants) stop the
-timer's VCD reader, and the simulator traces every level or none.
+timer's VCD reader, and the simulator traces every level or none. With END,
+in the dump's time units, the copy ends there: Verilator goes on writing
+value changes after $dumpoff until the simulation ends.
 """
 
 import sys
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    source, target, scope = sys.argv[1:]
+    source, target, scope = sys.argv[1:4]
+    end = int(sys.argv[4]) if len(sys.argv) == 5 else None
     wanted = scope.split(".")
     path = []
     kept = set()
@@ -44,6 +47,9 @@ def main():
             head = line[:1]
             if not line.strip():
                 continue
+            if end is not None and head == "#" and int(line[1:]) > end:
+                out.write(f"#{end}\n")
+                break
             if head in "01xzXZ" and line[1:].strip() in kept:
                 out.write(line)
             elif head in "bBrR":
