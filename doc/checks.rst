@@ -159,7 +159,11 @@ gives the window (``idle_start_ns`` to ``idle_end_ns``, ``traffic_start_ns``
 to ``traffic_end_ns``) and the second dumps it. Both runs must end in
 ``BENCH PASS`` and print the same window. ``scripts/vcd_design.py`` keeps
 only the signals below the design, because the timer's VCD reader stops at
-the testbench's real variables.
+the testbench's real variables, and ends the copy at the window's end,
+because Verilator goes on writing value changes after ``$dumpoff``. Before
+that cut, run 14's idle figure counted the single heads that the idle test
+sends after its window (0.056 against 0.032 with the cut, on the same
+database).
 
 OpenROAD then reads the database at the typical corner with its parasitics,
 reads each VCD in turn and reports power. Standard-cell power is the total
