@@ -6,9 +6,10 @@ in the ingress pipe of the switch. It has two clocks, ``clk`` at 1.111 ns and
 ``hclk`` at 2.5 ns, two active-low resets, the six header and result streams,
 an AHB-Lite slave and sixteen scan chains. Ports and registers are described
 in Volturno-PRS interface (Ports, Registers). The figures in this document
-are from the final database and the views of run 13, the release run of
-release 1.1, unless a figure names another run. Figures that rest on the
-memories' typical-only views are estimates, and are marked so.
+are from the final database and the views of run 14, the release run of
+release 1.2 (commit ``a0eb2f4``), unless a figure names another run. Run 13
+is the release run of release 1.1 (commit ``d9a7c1b``). Figures that rest
+on the memories' typical-only views are estimates, and are marked so.
 
 Outline and pins
 ----------------
@@ -202,7 +203,7 @@ corner, so the delay moves with the tree.
      - 0, bounded to the synchronizers by 1111
      -
 
-.. list-table:: Mean clock arrival at the registers, run 13 (ps after the pin)
+.. list-table:: Mean clock arrival at the registers, run 14 (ps after the pin)
    :header-rows: 1
 
    * - Clock
@@ -212,7 +213,7 @@ corner, so the delay moves with the tree.
      - 287.6
      - 199.8
    * - ``hclk``
-     - 57.3
+     - 57.4
      - 37.9
 
 A stream input may therefore change no earlier than the mean arrival after
@@ -221,12 +222,12 @@ between 287.6 and 707.6 ps after the edge at the pin at SS.
 
 The budgets were met with each input driven by a ``BUFx2_ASAP7_75t_R`` and
 each output loaded with 4 fF, and the top replaces both with its own cells
-and wires. The minimum input delay of 0 counts on that driver's delay.
-Without it, the worst hold slack of a path from an input at FF is -2.8 ps
-in ``func``, at ``pkt3_data[8]`` into tile 3, and -1.2 ps in ``shift``, at
-``pkt4_valid`` into tile 4 (views read-back). The top must therefore put at
-least the delay of a ``BUFx2_ASAP7_75t_R`` between its launching register
-and the stream inputs.
+and wires. Hold at the inputs does not count on that driver. The ECO stage
+times the data and scan inputs without it and repairs their hold 8 ps
+beyond the minimum input delay of 0. Timed without a driver, as the top
+will time them, the worst hold slack of a path from an input is +29.7 ps
+at SS and +10.4 ps at FF in ``func``, and +30.3 ps at SS and +6.0 ps at FF
+in ``shift`` (views read-back).
 
 The Liberty models carry the insertion in their arcs. Setup and hold of
 every input and the clock-to-output of every output are given against the
@@ -308,7 +309,7 @@ off the chains. The scan flop (``SDFHx1``) has only an inverted output, so the
 data inverts at every stage of a chain. The pattern tool must take the
 inversion from the netlist.
 
-.. list-table:: Scan chains, run 13
+.. list-table:: Scan chains, run 14
    :header-rows: 1
 
    * - Chains
@@ -387,35 +388,41 @@ fails when one cannot be read:
   net without parasitics, on fewer than two clocks, or on negative setup or
   hold at either corner. It times the ports without a driver, as the top
   will, and prints the worst hold slack of a path from an input at each
-  corner. On run 13's views it fails (hold -2.8 ps at FF in ``func``).
+  corner.
 
-Every read-back of run 13 passes. The abstract has 2,932 signal pins and
+Every read-back of run 14 passes. The abstract has 2,932 signal pins and
 its supplies on M8 and M9, and the layout's top cell spans the abstract's
 ``SIZE`` of 318.276 x 160.92 um. In the netlist with supplies the memories'
 ``VDD`` and ``VSS`` connections draw a warning at link, because their
 Liberty views have no supply pins.
 
-.. list-table:: Worst slack over the netlist, mode SDC and SPEF, run 13 (ps)
+.. list-table:: Worst slack over the netlist, mode SDC and SPEF, run 14 (ps)
    :header-rows: 1
 
    * - Mode
      - Setup at SS
      - Hold at FF
+     - Hold from the inputs at SS
+     - Hold from the inputs at FF
    * - ``func``
-     - +8.6
-     - -2.8
+     - +16.7
+     - +1.0
+     - +29.7
+     - +10.4
    * - ``shift``
      - +946.8
-     - -1.2
+     - +6.0
+     - +30.3
+     - +6.0
 
-Both hold misses are the input paths of Port budgets, timed without the
-budgets' input driver. In ``func`` four paths miss, all from stream inputs
-into the capture registers of tiles 3 and 4 (-2.8 to -0.2 ps), and the
-worst hold slack between registers is +2.8 ps, into the write data of
-``g_engine[0]``'s table memory. The worst setup path runs from
-``g_engine[3].u_engine.u_walker.s3_select[11]_reg`` to the enable of the
-clock gate ``_76041_``. With the driver in place the threshold swap stage
-reports setup +8.6 ps at SS and hold +1.0 ps at FF.
+In ``func`` the worst setup path ends at the enable of the clock gate
+``_75818_``, and the worst hold path at FF runs between registers, into the
+scan input of ``g_engine[3].u_engine.u_walker.window[55]_reg``. The worst
+input paths at FF end in the capture registers of ``g_engine[2]``
+(``capture_data[121]_reg`` in ``func``, ``capture_valid_reg`` in
+``shift``), and at SS in ``capture_valid_reg`` of ``g_engine[0]`` in both
+modes. With the driver in place the threshold swap stage reports setup
++16.7 ps at SS and hold +1.0 ps at FF.
 
 The insertion table is written by ``make insertion-table RUN='run N'``,
 which runs ``scripts/clock_tree_report.tcl`` on the final database with
