@@ -154,16 +154,16 @@ the whole tree, and the top delivers each clock to its pin with the top's
 own latency.
 
 At the slow corner ``clk`` reaches its 15,887 register and memory clock
-pins between 270.5 and 329.4 ps after the pin, and ``hclk`` its 95 between
-60.3 and 65.7 ps (``make insertion-table``). The project's clock tree script
+pins between 270.5 and 329.9 ps after the pin, and ``hclk`` its 95 between
+60.4 and 65.7 ps (``make insertion-table``). The project's clock tree script
 also counts the ``BUFx2_ASAP7_75t_R`` that the budgets put in front of every
-input, clock pins included, and gives 286.4 to 345.3 ps on the same
-database and parasitics, 15.9 ps more on ``clk``. The specification asks
-for 350 ps of insertion and 80 ps of skew. Run 13 meets both with or
-without the driver, with a skew of 59.0 ps on ``clk``.
+input, clock pins included, and gives 286.6 to 346.0 ps on the same
+database and parasitics, 16.1 ps more on ``clk``. The specification asks
+for 350 ps of insertion and 80 ps of skew. Run 14 meets both with or
+without the driver, with a skew of 59.4 ps on ``clk``.
 
 The memories' clock pins are built to arrive 20 ps before the mean of their
-tile's registers. The ECO stage may then move a memory later, and in run 13
+tile's registers. The ECO stage may then move a memory later, and in run 14
 the memories lead their tiles by 0.0 to 22.3 ps at SS (the ECO stage's
 check, whose memory arrivals the final database repeats). The table memory
 of ``g_engine[4]`` arrives at its tile's mean.
@@ -425,9 +425,12 @@ modes. With the driver in place the threshold swap stage reports setup
 +16.7 ps at SS and hold +1.0 ps at FF.
 
 The insertion table is written by ``make insertion-table RUN='run N'``,
-which runs ``scripts/clock_tree_report.tcl`` on the final database with
-``final.spef`` and turns its table into ``doc/insertion_table.rst`` with
-``scripts/insertion_table.py``.
+which runs ``scripts/clock_tree_report.tcl`` on a final database with the
+SPEF beside it and turns its table into ``doc/insertion_table.rst`` with
+``scripts/insertion_table.py``. The database is ``build/flow/final.odb``
+unless ``INSERTION_DB`` names another, and the target runs no flow stage.
+Run 14's table was made from copies of its ``final.odb`` and
+``final.spef`` in a separate folder.
 
 Open items
 ----------
