@@ -129,7 +129,7 @@ and join the strap ends there. The M8 straps connect to the M9 straps inside the
 no connection of their own.
 
 The static IR drop inside the block at full activity is 1.94% on VDD and
-1.53% on VSS in run 13 (sign-off ``ir``), with the supplies ideal at the M9
+1.53% on VSS in run 14 (sign-off ``ir``), with the supplies ideal at the M9
 pins. The top's own drop to the
 M9 pins adds to it. The memories' power in that figure is an estimate.
 
