@@ -435,9 +435,8 @@ Run 14's table was made from copies of its ``final.odb`` and
 Open items
 ----------
 
-Run 13 is signed off (``SIGNOFF PASS``) and its pending list is empty. The
-remaining weaknesses, among them the hold of four stream inputs when timed
-without the input driver, are listed in the project overview,
-Volturno-PRS (Status). A change to the clock tree will move the insertion table,
-the mean clock arrivals and the Liberty models, and the views of a later run
-replace these.
+Run 14 is signed off (``SIGNOFF PASS`` from ``make signoff``, 28 checks
+passed) and its pending list is empty. The remaining weaknesses are listed
+in the project overview, Volturno-PRS (Status). A change to the clock tree
+will move the insertion table, the mean clock arrivals and the Liberty
+models, and the views of a later run replace these.
