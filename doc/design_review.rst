@@ -452,8 +452,10 @@ top-level testbench (``doc/verification.rst``).
      - Applied for release 1.2: the floor is 30 ps. The same step searched
        its paths with ``-slack_max 2e-12``, which ``find_timing_paths``
        also reads in ps, so it looked only at paths below 0 ps instead of
-       below 2 ps; that margin is now passed in ps as well. In the trials on
-       run 13's route the step swapped 37 cells where run 13 swapped 6.
+       below 2 ps; that margin is now passed in ps as well. In the first two
+       trials on run 13's route the step swapped 37 cells where run 13
+       swapped 6, and 453 in the third trial and in run 14, whose input
+       paths carry an 8 ps hold allowance.
      - setup at SS after the hold swaps in the ECO log, the sign-off slack
        check, run 14
    * - F17
@@ -479,8 +481,9 @@ top-level testbench (``doc/verification.rst``).
        is off that line (``flow/eco_access.tcl``). On run 13's ECO
        placement that is ten pins, both stopped pins among them. The route
        runs once and a stop fails the stage, naming the pin and net. The
-       first trial on run 13's route routed clean on its first attempt in
-       28.5 minutes.
+       three trials on run 13's route and run 14 each routed clean on the
+       first attempt, in 26.6 to 29.5 minutes; the check found the same ten
+       pins in each.
      - the ECO route log, run 14
    * - F18
      - The first form of the F9 fix set each load's wire delay only late at

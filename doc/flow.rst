@@ -463,7 +463,8 @@ the placed ECO and, with ``flow/eco_access.tcl``, lists every pin of a
 routed net with such a via or wire end on a gcell line while its preferred
 access point lies off that line. Those nets lose their wires and are routed
 from their guides with the ECO's nets. On run 13's ECO placement ten pins
-match, both pins where the route had stopped among them. The route runs
+match, both pins where the route had stopped among them, and the ECO of
+run 14 routed clean on its first attempt in 29.5 minutes. The route runs
 once; a stop fails the stage and names the pin and its net. A second route
 in the same session kept the stopped route's markers and ended with exactly
 their count (211 violations in run 11, 263 in run 12). The route saves

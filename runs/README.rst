@@ -325,7 +325,35 @@ the runs are of the committed RTL.
      - SIGNOFF PASS (29 checks); skew 59.0 ps, insertion 345.3 ps, idle
        3.3%, IR 1.94%; own scripts all pass
 
-``routed.png`` shows the final database of run 13 (clock buffers orange,
+   * - ``14_release.rst`` trials 1 to 3
+     - 15ee3fc, b5930ea, a0eb2f4: flow after routing, on run 13's routed
+       database
+     - ECO, swap stage, final, views; trial 3 ``signoff run --only
+       slack,clocks,electrical``
+     - +16.7 (trial 3)
+     - 0.0
+     - +1.0 (trial 3)
+     - 0
+     - 0
+     - not reported
+     - every ECO route clean on its first attempt (26.6 to 27.8 min); views
+       read-back hold from the inputs at FF: trials 1 and 2 func +3.3,
+       shift -1.2; trial 3 func +10.4, shift +6.0; trial 3 slack, clocks and electrical passed
+   * - ``14_release.rst``
+     - release 1.2: a0eb2f4, clean checkout, empty build folder
+     - sign-off
+     - +16.7
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 11,116
+     - SIGNOFF PASS (28 checks), ``--release`` PASS (29); ECO route first
+       attempt; views input hold +10.4 (func) and +6.0 (shift) ps at FF;
+       skew 59.4 ps, insertion 346.0 ps, hold buffers 8.21%; own scripts
+       all pass
+
+``routed.png`` shows the final database of run 14 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
 routing.
 
