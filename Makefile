@@ -36,7 +36,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route eco eco_swap final gds views insertion-table check-floorplan FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco eco_swap final gds views insertion-table clock-power check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -151,6 +151,19 @@ insertion-table:
 	CHECK_DB=$(INSERTION_DB) CHECK_SPEF=$(INSERTION_SPEF) INSERTION_FROM_PIN=1 $(OPENROAD) scripts/clock_tree_report.tcl > build/own/insertion_table.log 2>&1; \
 	grep '^hand-off table' build/own/insertion_table.log || (tail -20 build/own/insertion_table.log; exit 1)
 	$(PYTHON) scripts/insertion_table.py build/own/clock/clock_insertion.csv doc/insertion_table.rst "$(RUN)"
+
+# power of the clock tree by role and hold buffers by endpoint, from a
+# named database, its SPEF (CHECK_SPEF, else the extraction that the own
+# checks keep in build/own/parasitics) and the workload activity that
+# idle-power leaves
+CHECK_DB ?= $(FLOW_BUILD)/final.odb
+POWER_VCD ?= build/own/power/workload.vcd
+clock-power:
+	@mkdir -p build/own
+	@CHECK_DB=$(CHECK_DB) POWER_VCD=$(POWER_VCD) $(OPENROAD) -threads 4 scripts/clock_tree_power.tcl > build/own/clock_tree_power.log 2>&1; status=$$?; \
+	grep -E '^(standard cells|clock tree|hold buffers|clock_tree_power): ' build/own/clock_tree_power.log \
+	  || { tail -20 build/own/clock_tree_power.log; status=1; }; \
+	exit $$status
 
 check-floorplan: $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/place.odb

@@ -174,3 +174,43 @@ power is an estimate, and it is left out of the figure.
 
 The simulation has no delays, so glitches are not counted, as in the
 sign-off power check.
+
+Clock tree power
+----------------
+
+``make clock-power`` runs ``scripts/clock_tree_power.tcl``. It judges no
+limit and is not one of the own checks, but it prints a result line in the
+same form. The database (``CHECK_DB``, ``build/flow/final.odb`` by default)
+is read at the typical corner with ``constraints/func.sdc``, its SPEF and
+the workload activity that the idle power check leaves (``POWER_VCD``,
+``build/own/power/workload.vcd``). The SPEF is the one named in
+``CHECK_SPEF``, else the extraction kept in ``build/own/parasitics/``. The
+script never extracts, so a missing SPEF, or one older than the database,
+fails. Three tables go to ``build/own/clock_tree_power.txt``:
+
+- standard-cell power by group of the power report, and the standard-cell
+  total (the total less memories and pads), in mW
+- the cells of the report's Clock group by their role in the tree, with
+  count, area, power and the count of each threshold flavour
+- the hold buffers (instances named ``hold*``, those of the ECO included)
+  by the endpoint they serve, with count and area
+
+The Clock group holds every cell whose outputs are all in the clock
+network, the tree builder's dummy loads and the ``hclk`` tree included.
+Roles are found from the names that the clock tree stage, the tree builder
+and the ECO give, and from the connections. A ``clock_delay_*`` chain that
+ends on a memory clock pin alone is a memory buffer, the others are
+balancing buffers, and any cell that ``hclk`` drives belongs to the ``hclk``
+tree. The power of each cell comes from the timer's instance power, and the
+sum over the Clock group must equal the report's row within 1 uW.
+
+A hold buffer's output is followed through combinational cells to the
+nearest memory, register, clock gate or output pin, and the buffer counts
+in that class. When two classes lie at the same depth, the first in the
+table's order is taken. A column counts the buffers whose endpoint lies
+behind a cell other than a buffer or an inverter. The buffers whose input leads back to an input
+port through buffers and inverters only are also counted on their own.
+
+Less than 95% of the pins annotated from the dump, a power row that cannot
+be read, or a Clock group cell that fits no role fails the script, and no
+tables are written.
