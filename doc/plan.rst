@@ -495,48 +495,97 @@ Hold is met at the fast corner too. The two modes are functional
 (``scan_en`` and ``test_mode`` low) and scan shift (both high).
 
 ``clk`` enters at mid-south, in the channel of tile 3 west of its head
-buffer. A root buffer drives a trunk north to mid-height, and one spine
-buffer for each tap drives its own wire east or west to the tap of its
-tile, or of the west strip. Each tap feeds the tile's clock gate, the
-always-on registers of the tile, and the leaf gates that synthesis infers
-for enabled registers. Each port's beat capture gate on the free clock
-drives its 264 field flops through a tree of its own. The gated branches
-are balanced against the always-on ones after the tree is built. The
-memories' clock pins get their own buffers and are built about 20 ps ahead
-of the mean of their tile's flops. After routing, the latest groups are made earlier,
-first by swapping their balancing buffers to SLVT and then by taking out
-the balancing buffer that drives them, and early branches are slowed on
-the extracted arrivals to within the skew budget of the latest sink. A
-memory may be moved later, never below the latest sink less 70 ps, and
-never earlier, so its lead over its tile can shrink to nothing or below;
-hold into the memory is then met with hold buffers.
+buffer. Every flop and memory clock pin of ``clk`` sits behind the same
+seven cells, so that branches of different kinds differ only by the size
+and flavour of like cells and need no delay chain.
 
-The trunk and spines route with the other clock nets above the leaves on
-M4 to M7, and not on M7 and M6 alone. The global router takes layer ranges
-for the signal and clock classes only, and with the trunk and spines held
-to M6 and M7 and the other clock nets routed as signals it had not removed
-its overflow after 35 extra iterations (run 09). Routed, the trunk runs
-mostly on M5, and its 78 um of wire delay the spine buffers' inputs by 28 ps at SS
-(run 10). M7 has about two thirds of M5's resistance a micron, so the
-planned layer would save about 10 ps of insertion delay.
+.. list-table:: Levels of the ``clk`` tree
+   :header-rows: 1
 
-.. list-table:: Clock tree budget at SS
+   * - Level
+     - Cell
+     - Placed
+     - Drives
+   * - root
+     - ``BUFx16f``
+     - at the pin
+     - the trunk, north to mid-height
+   * - trunk
+     - ``BUFx16f``
+     - mid-height, halfway between the two half buffers
+     - two wires of equal length
+   * - half
+     - ``BUFx16f``
+     - mid-height, between the outer taps of its half (west strip and tiles
+       0 to 2, tiles 3 to 5)
+     - the branch drivers at the taps of its half
+   * - branch driver
+     - tile gate or west strip gate (``ICGx5``), beat capture gate
+       (``ICGx5``), or the group's free buffer
+     - at the tap, in the channel west of the tile's table copy
+     - one branch buffer
+   * - branch buffer
+     - ``BUFx4`` to ``BUFx24`` by the number of middle buffers
+     - beside the branch driver
+     - the middle buffers of the branch
+   * - middle
+     - ``BUFx8`` and one step either way
+     - at the centre of its part
+     - up to 32 load units of leaf drivers within 60 um (a gate's clock pin
+       counts four units)
+   * - leaf driver
+     - leaf gate or copy (``ICGx2`` to ``ICGx4``), leaf buffer (``BUFx4``
+       to ``BUFx8``), or a memory's own buffer
+     - at the centre of its registers
+     - up to 16 flops within 25 um, or one memory clock pin
+
+A leaf gate from synthesis is copied until each copy drives one part of its
+registers, so that no gate needs a tree below it. Flops that sit on a
+branch net directly get leaf buffers by the same rule. The free flops and
+the small gates on the free clock of a group hang on that group's free
+buffer, which takes the place of a gate, so they need no chain. Each
+memory gets a leaf buffer beside its clock pin and a middle buffer of its
+own. With one light pin at both levels it arrives ahead of its tile's
+registers.
+
+The tree is built from placement in the tree stage. Its balance then comes
+from two rules. First, each level's wires are of like length: the trunk
+and the two half wires are equal, and no half wire reaches more than about
+75 um, where the spine of release 1.2 ran from one point to all seven taps
+and left tile 3's tap 75 ps ahead of the west strip's. Second, middle
+and leaf drivers whose registers' mean arrival lies more than 10 ps from
+the median of all registers move one flavour (SLVT, LVT, RVT) or, past
+the end of that scale, one size, for up to eight rounds. A memory's two
+buffers aim at a lead of 20 ps over the mean of its tile's registers,
+within 4 ps. After routing, the ECO repeats the same step on the extracted
+parasitics. It changes size and flavour only, and adds or removes no clock
+cell. The delay buffers that release 1.2 added after the tree, and its
+post-route bypass of them, are gone.
+
+The trunk, halves and branch wires route with the other clock nets above
+the leaves on M4 to M7. The global router takes a layer range for the
+clock class as a whole, and it applies it to every clock net that drives
+no register. In this tree these are the trunk and half wires, the branch
+nets and about 230 middle nets.
+
+.. list-table:: Clock tree budget at SS, from the port through the budgets' driver
    :header-rows: 1
 
    * - Part
      - Budget
-   * - trunk and spine
-     - 150 ps
-   * - tile clock gate
-     - 50 ps
-   * - local tree
-     - 120 ps
-   * - margin
-     - 30 ps
+   * - port, root and trunk
+     - 100 ps
+   * - half wire and branch driver
+     - 90 ps
+   * - branch buffer and middle
+     - 80 ps
+   * - leaf driver
+     - 40 ps
    * - insertion delay
-     - 350 ps at most
+     - 310 ps, against the specification's 350 ps and the release target
+       of 330 ps
    * - skew across every flop and memory clock pin
-     - 80 ps at most
+     - 80 ps at most, and no more than release 1.2's 59.4 ps
 
 The tile gate is open during reset, while its engine holds a beat, a head,
 a walking packet or a result, and while the patch unit's wake is high. The

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/clock_arrivals.tcl
 source flow/scan_reorder.tcl
+source flow/clock_balance.tcl
 load_stage place
 read_constraints
 set_parasitics
@@ -66,9 +67,11 @@ foreach iterm [$root_net getITerms] {
   dict lappend groups $group [pin_name $iterm]
 }
 
-# root buffer at the pin and a trunk north to mid-height, where one spine
-# buffer for each tap drives its own wire east or west to it. A shared spine
-# net put 70 ps of wire ahead of the far taps.
+# root buffer at the pin and a trunk north to mid-height, where a trunk
+# buffer halfway between the two halves of the taps drives two equal wires
+# to a buffer for each half. Each half buffer drives the taps of its half.
+# One spine buffer for each tap at the trunk, as built up to release 1.2,
+# left the tap of tile 3 75 ps ahead of the west strip's.
 # insert_buffer numbers the names it is given, so its result is kept.
 proc add_buffer {args} {
   set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $::trunk_buffer {*}$args]]]
@@ -76,93 +79,88 @@ proc add_buffer {args} {
 }
 set clk_x [um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
 lassign [add_buffer -net [$root_net getName] -location [list $clk_x [expr {$core_bottom + 1.0}]] \
-  -buffer_name clock_root -net_name clock_trunk] root_buffer trunk_net
+  -buffer_name clock_root -net_name clock_root] root_buffer root_out
 set fixed [list $root_buffer]
-set spine_nets {}
-
-# each tap drives its gate, a buffer for the free leaf gates and one for the
-# free registers, which later gets a delay chain ahead of it
-set free_nets {}
-dict for {group pins} $groups {
-  lassign [add_buffer -net [$trunk_net getName] -load_pins $pins -location [list $clk_x $middle] \
-    -buffer_name clock_spine_$group -net_name clock_spine_$group] spine_buffer spine_net
-  lassign [add_buffer -net [$spine_net getName] -load_pins $pins -location [dict get $taps $group] \
-    -buffer_name clock_tap_$group -net_name clock_tap_$group] tap_buffer tap_net
-  lappend fixed $spine_buffer $tap_buffer
-  lappend spine_nets $spine_net
-  set gate_pins {}
-  set register_pins {}
-  foreach pin $pins {
-    if {[regexp {u_tile_gate\.u_icg/CLK$|^u_patch\.u_gate\.u_icg/CLK$} $pin]} continue
-    if {[string match ICG* [[[[$block findITerm $pin] getInst] getMaster] getName]]} {
-      lappend gate_pins $pin
-    } else {
-      lappend register_pins $pin
-    }
-  }
-  foreach {kind loads} [list free_gates_$group $gate_pins free_$group $register_pins] {
-    if {![llength $loads]} continue
-    lassign [add_buffer -net [$tap_net getName] -load_pins $loads -location [dict get $taps $group] \
-      -buffer_name clock_$kind -net_name clock_$kind] feed_buffer feed_net
-    lappend fixed $feed_buffer
-    lappend free_nets $feed_net
-    if {$kind eq "free_$group"} { dict set free_buffers $group $feed_buffer }
-  }
+set ordered [lsort -real -index 1 [lmap group [dict keys $groups] { list $group [lindex [dict get $taps $group] 0] }]]
+set half_count [expr {([llength $ordered] + 1) / 2}]
+set halves [list west [lrange $ordered 0 $half_count-1] east [lrange $ordered $half_count end]]
+set half_x {}
+dict for {half members} $halves {
+  dict set half_x $half [expr {0.5 * ([lindex $members 0 1] + [lindex $members end 1])}]
+}
+set trunk_x [expr {0.5 * ([dict get $half_x west] + [dict get $half_x east])}]
+lassign [add_buffer -net [$root_out getName] -location [list $trunk_x $middle] \
+  -buffer_name clock_trunk -net_name clock_trunk] trunk_inst trunk_net
+lappend fixed $trunk_inst
+set spine_nets [list $root_out $trunk_net]
+set half_nets {}
+dict for {half members} $halves {
+  set pins [concat {*}[lmap member $members { dict get $groups [lindex $member 0] }]]
+  lassign [add_buffer -net [$trunk_net getName] -load_pins $pins -location [list [dict get $half_x $half] $middle] \
+    -buffer_name clock_half_$half -net_name clock_half_$half] half_buffer half_net
+  lappend fixed $half_buffer
+  lappend spine_nets $half_net
+  foreach member $members { dict set half_nets [lindex $member 0] $half_net }
 }
 
-# the tile gates and the west strip's drive at full strength and split their
-# clock into one buffer for the registers, one for the small leaf gates and
-# one for the large ones, which have trees of their own, so that the
-# registers behind a leaf gate arrive about when the tile's own do
+# clock cells below the spines are made in the database directly: insert_buffer
+# takes about a tenth of a second a call at this size
 set db [ord::get_db]
-set tree_nets [lmap net $free_nets { $net getName }]
-foreach inst [$block getInsts] {
-  if {![regexp {u_tile_gate\.u_icg$|^u_patch\.u_gate\.u_icg$} [plain_name $inst]]} continue
-  $inst swapMaster [$db findMaster $tile_gate_cell]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set register_pins {}
-  set gate_pins {}
-  set large_gate_pins {}
-  foreach iterm [$gated_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set gate [$iterm getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      lappend register_pins [pin_name $iterm]
-    } elseif {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1 > [lindex $leaf_gate_sizes end-1]} {
-      lappend large_gate_pins [pin_name $iterm]
-    } else {
-      lappend gate_pins [pin_name $iterm]
-    }
+proc add_clock_cell {master name input loads location} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
-  set location [lmap value [$inst getLocation] { um $value }]
-  foreach {kind pins} [list gates $gate_pins large_gates $large_gate_pins registers $register_pins] {
-    if {![llength $pins]} continue
-    lassign [add_buffer -net [$gated_net getName] -load_pins $pins -location $location \
-      -buffer_name clock_$kind -net_name clock_$kind] feed_buffer feed_net
-    lappend fixed $feed_buffer
-    lappend tree_nets [$feed_net getName]
+  [$inst findITerm Y] connect $output
+  lassign $location x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
   }
+  return [list [um [expr {$x / [llength $iterms]}]] [um [expr {$y / [llength $iterms]}]]]
+}
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+# a gate's clock pin loads its driver about as much as four registers or
+# leaf buffers
+proc load_weight {iterm} { return [expr {[is_gate $iterm] ? 4 : 1}] }
+proc is_gate {iterm} { return [string match ICG* [[[$iterm getInst] getMaster] getName]] }
+proc sized {table loads} {
+  foreach {limit cell} $table {
+    if {$loads <= $limit} { return $cell }
+  }
+  return [lindex $table end]
 }
 
-# a leaf gate whose registers spread over leaf_split_span or more, or that
-# has more than leaf_split_loads of them, is cloned, and each copy drives one
-# part of them, split in halves until each part is narrower and smaller. In
-# run 08 every ICGx3 with such a spread gave its registers over 70 ps of
-# slew at the slow corner, and none with less; after the split, the gates
-# of 24 and 31 registers were the slowest (run 09). A buffer for each
-# part instead added a level, and the balancing then padded the whole tree
-# to 26 ps more insertion.
-proc split_loads {iterms} {
+# loads spread over span um (width plus height) or more, or more than limit
+# of them, are split in halves along their longer side until each part is
+# narrower and smaller
+proc split_loads {iterms span limit} {
   set xs {}
   set ys {}
+  set weight 0
   foreach iterm $iterms {
+    incr weight [load_weight $iterm]
     lassign [$iterm getAvgXY] ok x y
     lappend xs $x
     lappend ys $y
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 4 || (($width + $height) / $::dbu < $::leaf_split_span && [llength $iterms] <= $::leaf_split_loads)} {
+  if {[llength $iterms] < 2 || (($width + $height) / $::dbu < $span && $weight <= $limit)} {
     return [list $iterms]
   }
   set keyed {}
@@ -171,76 +169,151 @@ proc split_loads {iterms} {
   }
   set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $span $limit] [split_loads [lrange $sorted $half end] $span $limit]]
 }
-set split_gates 0
-set gate_copies 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match ICG* [$master getName]] || [regexp {u_tile_gate\.u_icg$|^u_patch\.u_gate\.u_icg$} [plain_name $inst]]} continue
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  # the beat capture gates on the free clock keep a tree of their own: split,
-  # their copies and enables crowded the pin channels under the head buffers
-  if {[string match clock_free_gates_* [[[$inst findITerm CLK] getNet] getName]] && [llength $loads] > $leaf_tree_loads} continue
-  set parts [split_loads $loads]
-  if {[llength $parts] < 2} continue
-  set index 0
-  foreach part $parts {
-    if {$index == 0} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block $master "[$inst getName]_part$index"]
-      foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
-      set net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
-      $net setSigType CLOCK
-      [$gate findITerm GCLK] connect $net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr gate_copies
-    }
-    set x 0
-    set y 0
-    foreach iterm $part {
-      lassign [$iterm getAvgXY] ok load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    $gate setLocation [expr {round($x / [llength $part])}] [expr {round($y / [llength $part])}]
-    $gate setPlacementStatus PLACED
-    incr index
-  }
-  incr split_gates
-}
-puts "clock tree: $split_gates leaf gates split, $gate_copies copies"
 
-# leaf gates of a few registers drive them directly, sized by their load;
-# a tree of their own would add two buffers behind every one of them. The
-# large ones drive their trees at full strength.
-set leaf_gate_cells {}
-foreach {limit size} $leaf_gate_sizes {
-  lappend leaf_gate_cells $limit [$db findMaster ICG${size}_ASAP7_75t_$clock_vt]
-}
-set direct_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [regexp {u_tile_gate\.u_icg$|^u_patch\.u_gate\.u_icg$} [plain_name $inst]]} continue
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set loads [expr {[llength [$gated_net getITerms]] - 1}]
-  set master ""
-  foreach {limit cell} $leaf_gate_cells {
-    if {$loads <= $limit} { set master $cell; break }
+# every sink of clk sits behind the same ten cells: root, trunk, half, a branch
+# driver at the tap (the tile's gate, a beat capture gate, or the free
+# buffer), a branch buffer, an upper and a section buffer, a middle buffer and a leaf driver (a leaf gate or a copy of it,
+# a leaf buffer, or a memory's own buffer). Branches of each kind then
+# differ only by the size and flavour of like cells.
+set branches {}
+set free_buffers {}
+dict for {group pins} $groups {
+  set spine_net [dict get $half_nets $group]
+  set free_loads {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    set inst [$iterm getInst]
+    if {[regexp {u_tile_gate\.u_icg/CLK$|^u_patch\.u_gate\.u_icg/CLK$} $pin]} {
+      $inst swapMaster [$db findMaster $tile_gate_cell]
+      lappend branches [[$inst findITerm GCLK] getNet]
+    } elseif {[is_gate $iterm] && [llength [input_loads [[$inst findITerm GCLK] getNet]]] > $leaf_tree_loads} {
+      $inst swapMaster [$db findMaster $tile_gate_cell]
+      place_inst -name [$inst getName] -location [dict get $taps $group] -status PLACED
+      lappend branches [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend free_loads $iterm
+    }
   }
-  if {$master eq ""} {
-    $inst swapMaster [$db findMaster $tile_gate_cell]
-    lappend tree_nets [$gated_net getName]
-  } else {
-    $inst swapMaster $master
-    incr direct_gates
+  if {[llength $free_loads]} {
+    set buffer [add_clock_cell [$db findMaster $free_branch_cell] clock_free_$group $spine_net $free_loads [dict get $taps $group]]
+    dict set free_buffers $group $buffer
+    lappend branches [[$buffer findITerm Y] getNet]
   }
 }
-puts "clock tree: $direct_gates leaf gates drive their registers directly"
+
+# leaf drivers: a leaf gate is copied until each copy drives one part of its
+# registers, the registers on a branch net get leaf buffers by part, and a
+# memory gets a buffer beside its clock pin
+set leaf_buffers 0
+set gate_copies 0
+set memory_buffers {}
+set leaf_gate_masters [lmap {limit size} $leaf_gate_sizes { list $limit [$db findMaster ICG${size}_ASAP7_75t_$clock_vt] }]
+set leaf_buffer_masters [lmap {limit size} $leaf_buffer_sizes { list $limit [$db findMaster BUF${size}_ASAP7_75t_$clock_vt] }]
+foreach branch $branches {
+  set registers {}
+  foreach iterm [input_loads $branch] {
+    if {![is_gate $iterm]} { lappend registers $iterm; continue }
+    set inst [$iterm getInst]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set index 0
+    foreach part [split_loads [input_loads $gated_net] $leaf_split_span $leaf_split_loads] {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+        foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach load $part {
+          $load disconnect
+          $load connect $net
+        }
+        incr gate_copies
+      }
+      $gate swapMaster [lindex [sized [join $leaf_gate_masters] [llength $part]] 0]
+      lassign [centre $part] x y
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  foreach part [split_loads $registers $leaf_split_span $leaf_split_loads] {
+    if {![llength $part]} continue
+    add_clock_cell [sized [join $leaf_buffer_masters] [llength $part]] clock_leaf_[incr leaf_buffers] $branch $part [centre $part]
+  }
+}
+foreach {pin gate} $memory_clocks {
+  lassign [$pin getAvgXY] ok x y
+  set box [[$pin getInst] getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
+  set buffer [add_clock_cell [$db findMaster $memory_buffer_cell] clock_memory_[llength $memory_buffers] \
+    [[$gate findITerm GCLK] getNet] [list $pin] [list [expr {[um $x] + $side}] [um $y]]]
+  lappend memory_buffers $buffer
+}
+puts "clock tree: [llength $branches] branches, $leaf_buffers leaf buffers, $gate_copies leaf gate copies, [llength $memory_buffers] memory buffers"
+
+# middle buffers, one for each part of a branch's leaf drivers, and above
+# them and the memories' buffers two levels of an H-tree and a branch
+# buffer, so that a gate drives one pin. A memory's buffer takes the place
+# of a middle buffer, one level above the registers' leaf drivers, and so
+# leads them. Driven from the tap across a whole tile, the far middle
+# buffers of a branch came 90 ps after the near ones at global route
+# (trial f).
+set middle_buffers 0
+set section_buffers 0
+set upper_buffers 0
+set section_master [$db findMaster $section_buffer_cell]
+set upper_master [$db findMaster $upper_buffer_cell]
+proc halves {iterms} {
+  if {[llength $iterms] < 2} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys { lappend keyed [list [expr {$wide ? $x : $y}] $iterm] }
+  set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+set middle_master [$db findMaster $middle_buffer_cell]
+set branch_master [$db findMaster $branch_buffer_cell]
+set branch_buffers 0
+foreach branch $branches {
+  set driver [[lindex [lmap iterm [$branch getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+  set buffer [add_clock_cell $branch_master clock_branch_[incr branch_buffers] $branch [input_loads $branch] \
+    [lmap value [$driver getLocation] { um $value }]]
+  set net [[$buffer findITerm Y] getNet]
+  set leaves {}
+  foreach iterm [input_loads $net] {
+    if {[lsearch -exact $memory_buffers [$iterm getInst]] < 0} { lappend leaves $iterm }
+  }
+  foreach part [split_loads $leaves $middle_split_span $middle_split_loads] {
+    add_clock_cell $middle_master clock_middle_[incr middle_buffers] $net $part [centre $part]
+  }
+  # two levels of an H-tree over the middle buffers: halves of the branch
+  # by count along its longer side, and halves of each half, so that the
+  # wires of each level come out of like length
+  set upper_inputs {}
+  foreach half [halves [input_loads $net]] {
+    set sections {}
+    foreach part [halves $half] {
+      lappend sections [add_clock_cell $section_master clock_section_[incr section_buffers] $net $part [centre $part]]
+    }
+    set inputs [lmap section $sections { $section findITerm A }]
+    lappend upper_inputs [add_clock_cell $upper_master clock_upper_[incr upper_buffers] $net $inputs [centre $inputs]]
+  }
+  set location [lmap value [centre [lmap upper $upper_inputs { $upper findITerm A }]] { expr {round($value * $dbu)} }]
+  $buffer setLocation {*}$location
+}
+puts "clock tree: $branch_buffers branch buffers, $upper_buffers upper and $section_buffers section buffers, $middle_buffers middle buffers"
 
 # trunk and spine at double spacing. At double width as well, the router
 # left 57 Rect Only markers on these nets where a wide wire met a via or a
@@ -248,7 +321,7 @@ puts "clock tree: $direct_gates leaf gates drive their registers directly"
 # iterations did not clear them (run 06); the tree builder's own rules, at
 # double spacing and default width, routed clean.
 create_ndr -name clock_trunk -spacing {*2}
-foreach net [concat $trunk_net $spine_nets] {
+foreach net $spine_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -258,178 +331,17 @@ foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 
-# local trees below the feed buffers and the large leaf gates, and the host
-# clock's own
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+# the host clock's own tree
 set clock_buffers [lmap size {4 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $clock_vt }]
-# the tree builder splits its net list at spaces, so it gets a plain string
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_buffer \
+clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -buf_list $clock_buffers -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
-
-# the free registers of a group come a gate and a tree earlier than its gated
-# ones, so the link from its tap to its free buffer gets a delay chain of
-# the size of the difference
-proc free_sink {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
-    if {$driver eq ""} { return 0 }
-    if {[string match ICG* [[$driver getMaster] getName]]} { return 0 }
-    if {[string match clock_free_* [$driver getName]] && ![string match clock_free_gates* [$driver getName]]} { return 1 }
-    set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
-  }
-  return 0
-}
-set sinks {}
-set free {}
-foreach {pin iterm} [clock_sinks] {
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  lappend sinks $pin $iterm
-  dict set free $pin [free_sink $iterm]
-}
-set chain_cell BUFx4_ASAP7_75t_$primary_vt
-for {set round 0} {$round < 4} {incr round} {
-  update_clock_arrivals
-  set sums {}
-  set counts {}
-  foreach {pin iterm} $sinks {
-    set arrival [late_arrival $pin]
-    if {$arrival eq ""} continue
-    lassign [$iterm getAvgXY] ok x y
-    set key [tile_of [um $x]],[dict get $free $pin]
-    dict incr counts $key
-    dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0) + $arrival}]
-  }
-  set added 0
-  dict for {group free_buffer} $free_buffers {
-    if {![dict exists $sums $group,0] || ![dict exists $sums $group,1]} continue
-    set early [expr {[dict get $sums $group,0] / [dict get $counts $group,0] - [dict get $sums $group,1] / [dict get $counts $group,1]}]
-    set steps [expr {int($early / $chain_step)}]
-    puts [format "clock chain round %d: group %s free registers %.1f ps early, %d buffers" $round $group $early $steps]
-    for {set step 0} {$step < $steps} {incr step} {
-      set net [[$free_buffer findITerm A] getNet]
-      insert_buffer -net [$net getName] -load_pins [list [pin_name [[dict get $free_buffers $group] findITerm A]]] \
-        -buffer_cell $chain_cell -location [dict get $taps $group] -buffer_name clock_chain_$group
-      incr added
-    }
-  }
-  if {!$added} break
-  estimate_parasitics -placement
-}
-
-# the tree builder balances each net on its own, so leaf groups still arrive
-# apart by up to a tree level. Early groups get a chain of delay buffers in
-# front of their registers, sized to bring them within the window below the
-# target, which is the arrival that all but the latest half percent meet.
-# insert_buffer takes about a tenth of a second a call at this size, so the
-# delay buffers are made in the database directly
-set delay_master [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
-set delay_index 0
-proc add_delay_buffer {net loads location} {
-  global block delay_master delay_index dbu
-  incr delay_index
-  set inst [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
-  set output [odb::dbNet_create $block clock_delay_net_$delay_index]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lassign $location x y
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-set balance_count 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  update_clock_arrivals
-  set by_net {}
-  set arrivals {}
-  foreach {pin iterm} $sinks {
-    set arrival [late_arrival $pin]
-    if {$arrival eq ""} continue
-    lappend arrivals $arrival
-    dict lappend by_net [[$iterm getNet] getName] [list $iterm $arrival]
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {int(0.995 * [llength $arrivals])}]]
-  set inserted 0
-  dict for {net members} $by_net {
-    set group_late [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
-    set steps [expr {int(($target - $balance_window - $group_late + $balance_step / 2) / $balance_step)}]
-    if {$steps < 1} continue
-    set x 0
-    set y 0
-    foreach member $members {
-      lassign [[lindex $member 0] getAvgXY] ok member_x member_y
-      set x [expr {$x + $member_x}]
-      set y [expr {$y + $member_y}]
-    }
-    set location [list [um [expr {$x / [llength $members]}]] [um [expr {$y / [llength $members]}]]]
-    set loads [lmap member $members { lindex $member 0 }]
-    set net [[lindex $loads 0] getNet]
-    for {set step 0} {$step < $steps} {incr step} {
-      set net [add_delay_buffer $net $loads $location]
-      incr inserted
-    }
-  }
-  puts [format "clock balance round %d: target %.1f ps, latest %.1f ps, %d delay buffers" $round $target [lindex $arrivals end] $inserted]
-  incr balance_count $inserted
-  if {!$inserted} break
-  estimate_parasitics -placement
-}
-puts "clock balance: $balance_count delay buffers"
-
-# each memory gets a buffer of its own beside its clock pin, fed from its
-# gate, and then a delay chain until it leads the mean of its tile's
-# registers by the set amount. Hung on a leaf buffer of the tree, the
-# memory's clock pin load made it arrive up to 100 ps late instead.
-set memory_feeds {}
-foreach {pin gate} $memory_clocks {
-  lassign [$pin getAvgXY] ok x y
-  set box [[$pin getInst] getBBox]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
-  set location [list [expr {[um $x] + $side}] [um $y]]
-  add_delay_buffer [[$gate findITerm GCLK] getNet] [list $pin] $location
-  dict set memory_feeds $pin $location
-}
-estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
-  update_clock_arrivals
-  set lead_target {}
-  foreach {pin iterm} $sinks {
-    lassign [$iterm getAvgXY] ok x y
-    set arrival [late_arrival $pin]
-    if {$arrival ne ""} { dict lappend lead_target [tile_of [um $x]] $arrival }
-  }
-  set added 0
-  dict for {pin location} $memory_feeds {
-    set arrivals [dict get $lead_target [tile_of [lindex $location 0]]]
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $memory_clock_lead}]
-    set arrival [late_arrival [get_pins [pin_name $pin]]]
-    set steps [expr {int(($target - $arrival + $chain_step / 2) / $chain_step)}]
-    puts [format "memory clock round %d: %s at %.1f ps, target %.1f ps, %d buffers" $round [pin_name $pin] $arrival $target [expr {max(0, $steps)}]]
-    for {set step 0} {$step < $steps} {incr step} {
-      add_delay_buffer [$pin getNet] [list $pin] $location
-      incr added
-    }
-  }
-  if {!$added} break
-  estimate_parasitics -placement
-}
-
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_arrivals $build_dir/clock_tree_balanced.txt tile_of
+report_clock_arrivals $build_dir/clock_tree_built.txt tile_of
 
 # clock drivers one size up while a sink's slew is over the target; the
 # leaf gates with 16 registers spread over a tile were the worst (run 08).
@@ -446,7 +358,7 @@ for {set round 0} {$round < 3} {incr round} {
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $clock_sizes $master] || [regexp {^clock_(root|spine|tap)} [$inst getName]]} continue
+    if {![dict exists $clock_sizes $master] || [regexp {^clock_(root|trunk|half)} [$inst getName]]} continue
     set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -466,6 +378,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# balance after the slew sizing, which only makes drivers faster
+balance_clock_drivers $clock_balance_passes {estimate_parasitics -placement}
+report_clock_arrivals $build_dir/clock_tree_balanced.txt tile_of
 
 # chains walk leaf clock nets from late to early before hold repair
 reorder_scan_chains [expr {$scan_chains_clk + $scan_chains_hclk}] $build_dir/scan_reorder.txt

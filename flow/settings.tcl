@@ -90,31 +90,51 @@ set max_fanout 24
 
 # clock tree. Buffers and gates on the clock's path are SLVT: in LVT the
 # latest register's clock arrived 428 ps after the port, against 350. The
-# delay buffers that balance early branches stay in the primary flavour.
+# balance may take a cell one step to LVT.
 set clock_vt SL
+# the host clock's tree builder, and the root, trunk and half buffers of clk
 set clock_buffer BUFx12f_ASAP7_75t_$clock_vt
-# the trunk uses a size the tree builder does not own, or it skips the taps
 set trunk_buffer BUFx16f_ASAP7_75t_$clock_vt
 # the upper tree runs on M6 and M7 (see clock_layers), the leaves are short
 set clock_wire_layer M6
+# branch drivers at the taps: the tile gates, the beat capture gates and the
+# buffer of each group's free sinks
 set tile_gate_cell ICGx5_ASAP7_75t_$clock_vt
-# leaf gates with at most this many registers drive them without a tree
+set free_branch_cell BUFx4_ASAP7_75t_$clock_vt
+# gates on clk with more registers than this are branch drivers
+set leaf_tree_loads 64
+# a branch driver drives a branch buffer beside it, which drives two upper
+# buffers, each of them two section
+# buffers, each section buffer the middle buffers of one part of the
+# branch, and each middle buffer one part of its leaf drivers. A gate's
+# clock pin counts four load units.
+set branch_buffer_cell BUFx16f_ASAP7_75t_$clock_vt
+set upper_buffer_cell BUFx16f_ASAP7_75t_$clock_vt
+set section_buffer_cell BUFx16f_ASAP7_75t_$clock_vt
+set middle_buffer_cell BUFx8_ASAP7_75t_$clock_vt
+set middle_split_span 40
+set middle_split_loads 24
+# leaf drivers by the registers they drive. Registers of a leaf driver
+# spread over this many um (width plus height), or more than this many of
+# them, are split into parts. At 30 um, an ICGx3 with 16 registers in two
+# groups 27 um apart gave them 62 ps of slew at the typical corner (run 10).
 set leaf_gate_sizes {12 x2 24 x3 32 x4}
-# registers of a leaf gate spread over this many um (width plus height), or
-# more than this many of them, are split into parts, each behind a copy of
-# the gate. At 30 um, an ICGx3 with 16 registers in two groups 27 um apart
-# gave them 62 ps of slew at the typical corner (run 10).
+set leaf_buffer_sizes {12 x4 16 x6f 32 x8}
 set leaf_split_span 25
 set leaf_split_loads 16
-# free leaf gates with more registers than this drive a tree instead
-set leaf_tree_loads 64
-# delay a BUFx4 adds in the chain from a tap to its free buffer, in ps
-set chain_step 26
-# leaf groups within the window (ps) below the target stay as built; the
-# others get a BUFx4 for about every step of their shortfall
-set balance_rounds 3
-set balance_window 20
-set balance_step 24
+set memory_buffer_cell BUFx4_ASAP7_75t_$clock_vt
+# passes of the balance of the upper, section, middle and leaf drivers, the
+# tolerance (ps) within which a driver keeps its cell, and the sizes and
+# flavours it chooses from
+set clock_balance_passes 2
+set clock_balance_tolerance 3
+# the tables that predict a swap are read at this input slew (ps), and a
+# candidate's own output slew must stay this far (ps) inside the target
+set clock_balance_input_slew 40
+set clock_balance_slew_margin 8
+set clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_balance_flavours {SL L}
 # hold buffers may reach this share of the instances
 set hold_buffer_percent 25
 set memory_hold_margin 20
@@ -126,11 +146,7 @@ set cap_margin 10
 # is within this (ps); 60 ps at the typical corner is about 73 here
 set clock_slew_target 64
 # memory clock pins lead the mean of their tile's registers by this much
-set memory_clock_lead 20
-# the ECO pads early branches to the latest sink less the specification's
-# skew and this margin (ps), which is left for the extraction of the new wires
-set clock_skew_limit 80
-set eco_skew_margin 10
+set memory_clock_lead 25
 
 # routing
 set signal_layers M2-M7

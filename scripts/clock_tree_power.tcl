@@ -117,13 +117,21 @@ proc clock_role {inst} {
     clk {}
     default { return "" }
   }
-  if {[regexp {^clock_(root|spine_|tap_)} $name]} { return "root, spine and taps" }
+  if {[regexp {^clock_(root|trunk|half_|spine_|tap_)} $name]} { return "root, trunk, spines and taps" }
   if {$gate && [regexp {\.u_tile_gate\.u_icg$} $name]} { return "tile gates" }
   if {$gate && $name eq "u_patch.u_gate.u_icg"} { return "west strip gate" }
   # insert_buffer numbers the names it is given (clock_free_09523 is the
   # feed buffer of group 0), so a free buffer named as its group alone was
   # made in odb as a level buffer
-  if {[regexp {^clock_free_(\d|west)$} $name]} { return "free level buffers" }
+  if {[regexp {^clock_free_(\d|west)$} $name]} { return "free branch buffers" }
+  if {[regexp {^clock_branch_} $name]} { return "branch buffers" }
+  if {[regexp {^clock_(upper|section)_} $name]} { return "upper and section buffers" }
+  if {[regexp {^clock_memory_} $name]} { return "memory buffers" }
+  if {[regexp {^clock_middle_} $name]} {
+    set loads [loads_of [[clock_output $inst] getNet]]
+    if {[llength $loads] == 1 && [string match clock_memory_* [[[lindex $loads 0] getInst] getName]]} { return "memory buffers" }
+    return "middle buffers"
+  }
   if {[regexp {^clock_(free_gates_|free_|gates|large_gates|registers)} $name]} { return "feed buffers" }
   if {[regexp {^clock_mid} $name]} { return "middle buffers" }
   if {[regexp {^clock_leaf_} $name]} { return "leaf buffers" }
@@ -138,6 +146,7 @@ proc clock_role {inst} {
     if {[llength $sinks] == 1 && [is_memory_clock [lindex $sinks 0]]} { return "memory gate copies" }
     return ""
   }
+  if {$gate && [llength [sinks_below $inst]] > 64} { return "beat capture gates" }
   if {$gate && [regexp {_part\d+$} $name]} { return "leaf gate copies" }
   if {$gate} { return "leaf gates" }
   # design repair names its buffers by cause
@@ -145,8 +154,8 @@ proc clock_role {inst} {
   return ""
 }
 set roles {
-  "root, spine and taps" "tile gates" "west strip gate" "free level buffers" "feed buffers"
-  "middle buffers" "leaf buffers" "tree builder buffers" "tree builder dummy loads" "leaf gates"
+  "root, trunk, spines and taps" "tile gates" "west strip gate" "beat capture gates" "free branch buffers"
+  "feed buffers" "branch buffers" "upper and section buffers" "middle buffers" "leaf buffers" "tree builder buffers" "tree builder dummy loads" "leaf gates"
   "leaf gate copies" "memory gate copies" "balancing delay buffers" "memory buffers"
   "free branch chains" "clock net repair buffers" "hclk tree"
 }
@@ -237,14 +246,19 @@ if {[catch {
   }
 
   # this script reads the extraction that load_parasitics keeps for the
-  # database and never extracts: a missing or older SPEF fails
-  if {![info exists ::env(CHECK_SPEF)]} {
+  # database and never extracts: a missing or older SPEF fails. A trial's
+  # unrouted database is read with placement estimates when CHECK_SPEF is
+  # "placement".
+  set estimate [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) eq "placement"}]
+  if {$estimate} {
+    unset ::env(CHECK_SPEF)
+  } elseif {![info exists ::env(CHECK_SPEF)]} {
     set spef build/own/parasitics/[file rootname [file tail $database]].spef
     if {![file exists $spef]} { verdict 0 "no SPEF $spef for $database, name one in CHECK_SPEF" }
     if {[file mtime $spef] < [file mtime $database]} { verdict 0 "SPEF $spef is older than $database" }
     set ::env(CHECK_SPEF) $spef
   }
-  if {![file exists $::env(CHECK_SPEF)]} { verdict 0 "no SPEF $::env(CHECK_SPEF)" }
+  if {!$estimate && ![file exists $::env(CHECK_SPEF)]} { verdict 0 "no SPEF $::env(CHECK_SPEF)" }
   file mkdir $work
 
   suppress_message STA 1111
@@ -256,6 +270,7 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set parasitics [load_parasitics $database]
+  if {$estimate && $parasitics ne "placement estimate"} { verdict 0 "$database is routed, name its SPEF in CHECK_SPEF" }
   set block [ord::get_db_block]
 
   # activity of the workload run
