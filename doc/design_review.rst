@@ -570,3 +570,89 @@ top-level testbench (``doc/verification.rst``).
        because sign-off judges them.
      - the swap stage's report, setup and hold at every corner in the
        sign-off slack check, run 14
+   * - F25
+     - A tree balanced by flavour at SS falls out of balance at FF. An
+       ``ICGx2`` at 30 fF is 46.4 ps slower in RVT than in SLVT at SS and
+       15.2 ps slower at FF. In trial f (SLVT, LVT and RVT steps) the skew
+       was 94.8 ps at SS and 99.1 ps at FF, and 4,213 sinks within 3 ps of
+       each other at SS spread over 37.8 ps at FF.
+     - serious
+     - Applied: the balance takes at most one flavour step (SLVT to LVT)
+       and chooses sizes first by their Liberty delay at the driver's load.
+       Trial k: 44.1 ps at SS and 48.6 ps at FF on placement estimates.
+     - trial k at both corners; skew at SS, TT and FF in the own clock
+       tree check of the next full run
+   * - F26
+     - The balance by steps did not converge. The size ladders are not
+       ordered by delay (``BUFx6f`` to ``BUFx8`` is 4 to 8 ps slower at 5
+       to 30 fF), one LVT to RVT step is wider than the window, and the
+       loop kept its last state, not its best. Trial f went 97.8, 75.8 and
+       then 101.3 ps.
+     - serious
+     - Applied: each driver takes in one move the cell whose table delay
+       at its load brings its loads nearest the median of its level, over
+       two passes. Trial k: 327.7 to 377.1 ps after the first pass and
+       334.0 to 376.7 ps after the second.
+     - the balance lines of the tree stage's log
+   * - F27
+     - The balance moved only middle and leaf drivers, and the spread came
+       from the levels above them. In trial f the branch drivers ended at
+       179.0 to 206.6 ps and the middle buffers of one branch, driven from
+       the tap across a whole tile, 90 ps apart at global route.
+     - serious
+     - Applied: two levels of an H-tree (upper and section buffers)
+       between the branch buffer and the middle buffers, and the branch
+       level in the balance. Trial k at global route: flops 311.9 to
+       366.2 ps.
+     - trial k at global route; the next full run
+   * - F28
+     - The budget table did not match the trial: branch buffer and middle
+       took 150 ps against 80 ps, and insertion was 372.5 ps against the
+       310 ps of the table.
+     - serious
+     - Applied: the table now follows the levels measured in trial k.
+       Insertion is open: 366.2 ps at global route in trial k, where
+       trial f's routed extraction came 31 ps below its global route.
+     - the next full run, before and after the ECO
+   * - F29
+     - The slew sizing ran after the balance and undid part of it (trial
+       g: 63.2 to 73.9 ps), its ladder lacked the smallest cells, and its
+       skip pattern still named the spine and tap buffers of release 1.2.
+     - minor
+     - Applied: the slew sizing runs before the balance, the balance takes
+       only a cell whose own output slew stays 8 ps inside the target, and
+       the skip pattern names the trunk and half buffers.
+     - clock-pin slew in the sign-off clocks check of the next full run
+   * - F30
+     - The memory lead is set against the tile mean, not against the flops
+       that launch into the memory. In trial f the ``g_engine[0]`` head
+       buffer led its tile mean by 19.8 ps at SS, yet at FF its clock came
+       51.3 ps after the earliest of its 262 launching flops. Run 14 spent
+       4,677 hold buffers on memory inputs.
+     - serious
+     - In part: the memory's buffer now sits one level above the flops'
+       leaf drivers, and the lead is 25 ps. The lead is still set against
+       the tile mean, because that is how the release target is stated;
+       the hold buffers on memory inputs are the measure.
+     - the memory-input row of ``make clock-power`` on the next full run,
+       against run 14's 4,677
+   * - F31
+     - The tree is balanced on placement estimates with every clock wire
+       as M6, and the release asks for skew and insertion on the extracted
+       detailed route before the ECO. In run 14 the tile means moved by
+       -28.8 to -61.5 ps between the two, and trial f's flop spread grew
+       from 93.5 ps at the tree stage to 121.9 ps routed.
+     - serious
+     - Open. The H-tree removed the long branch wires that made trial f's
+       gap. No balance runs on global-route parasitics: resizing clock
+       cells at global route stopped the estimator in run 08 (EST-0104).
+     - ``clock_tree_eco_before.txt`` of the next full run
+   * - F32
+     - The ECO's size changes move cells and reroute their nets, so the
+       balance that it measured on the routed extraction does not hold
+       exactly.
+     - minor
+     - Not changed: the ECO may size clock cells, and the final
+       extraction is what the own clock tree check and sign-off read.
+     - ``clock_tree_eco.txt`` and the own clock tree check of the next
+       full run

@@ -495,9 +495,10 @@ Hold is met at the fast corner too. The two modes are functional
 (``scan_en`` and ``test_mode`` low) and scan shift (both high).
 
 ``clk`` enters at mid-south, in the channel of tile 3 west of its head
-buffer. Every flop and memory clock pin of ``clk`` sits behind the same
-seven cells, so that branches of different kinds differ only by the size
-and flavour of like cells and need no delay chain.
+buffer. Every flop clock pin of ``clk`` sits behind the same nine cells,
+and every memory clock pin behind eight, so that branches of different
+kinds differ only by the size and flavour of like cells and need no delay
+chain.
 
 .. list-table:: Levels of the ``clk`` tree
    :header-rows: 1
@@ -521,69 +522,82 @@ and flavour of like cells and need no delay chain.
      - the branch drivers at the taps of its half
    * - branch driver
      - tile gate or west strip gate (``ICGx5``), beat capture gate
-       (``ICGx5``), or the group's free buffer
+       (``ICGx5``), or the group's free buffer (``BUFx4``)
      - at the tap, in the channel west of the tile's table copy
      - one branch buffer
    * - branch buffer
-     - ``BUFx4`` to ``BUFx24`` by the number of middle buffers
-     - beside the branch driver
-     - the middle buffers of the branch
-   * - middle
-     - ``BUFx8`` and one step either way
+     - ``BUFx16f``
+     - at the centre of its two upper buffers
+     - two upper buffers
+   * - upper
+     - ``BUFx16f``
+     - at the centre of its two section buffers
+     - two section buffers, one for each half of its half of the branch
+   * - section
+     - ``BUFx16f``
      - at the centre of its part
-     - up to 32 load units of leaf drivers within 60 um (a gate's clock pin
-       counts four units)
+     - the middle buffers and memory buffers of one quarter of the branch
+   * - middle, or a memory's buffer
+     - ``BUFx8``, or ``BUFx4`` beside the memory's clock pin
+     - at the centre of its part
+     - up to 24 load units of leaf drivers within 40 um (a gate's clock
+       pin counts four units), or one memory clock pin
    * - leaf driver
-     - leaf gate or copy (``ICGx2`` to ``ICGx4``), leaf buffer (``BUFx4``
-       to ``BUFx8``), or a memory's own buffer
+     - leaf gate or copy (``ICGx2`` to ``ICGx4``), or leaf buffer
+       (``BUFx4`` to ``BUFx8``)
      - at the centre of its registers
-     - up to 16 flops within 25 um, or one memory clock pin
+     - up to 16 flops within 25 um
+
+The cells above are those the tree is built with. The balance described
+below then changes their sizes and flavours.
 
 A leaf gate from synthesis is copied until each copy drives one part of its
 registers, so that no gate needs a tree below it. Flops that sit on a
 branch net directly get leaf buffers by the same rule. The free flops and
 the small gates on the free clock of a group hang on that group's free
-buffer, which takes the place of a gate, so they need no chain. Each
-memory gets a leaf buffer beside its clock pin and a middle buffer of its
-own. With one light pin at both levels it arrives ahead of its tile's
-registers.
+buffer, which takes the place of a gate, so they need no chain. The branch
+buffer, upper and section levels are two levels of an H-tree: a branch's
+middle and memory buffers are split in halves by count along the longer
+side of their spread, and each half again, and each buffer sits at the
+centre of the parts it drives, so that the wires of one level are of like
+length. A memory's buffer takes the place of a middle buffer, so that the
+memory clock pin is one level above the flops and leads them.
 
-The tree is built from placement in the tree stage. Its balance then comes
-from two rules. First, each level's wires are of like length: the trunk
-and the two half wires are equal, and no half wire reaches more than about
-75 um, where the spine of release 1.2 ran from one point to all seven taps
-and left tile 3's tap 75 ps ahead of the west strip's. Second, middle
-and leaf drivers whose registers' mean arrival lies more than 10 ps from
-the median of all registers move one flavour (SLVT, LVT, RVT) or, past
-the end of that scale, one size, for up to eight rounds. A memory's two
-buffers aim at a lead of 20 ps over the mean of its tile's registers,
-within 4 ps. After routing, the ECO repeats the same step on the extracted
-parasitics. It changes size and flavour only, and adds or removes no clock
-cell. The delay buffers that release 1.2 added after the tree, and its
-post-route bypass of them, are gone.
+The balance is a step of its own, used by the tree stage on placement
+estimates and by the ECO on the extracted parasitics. Level by level, from
+the branch buffers to the leaf drivers, each driver whose loads' mean
+arrival at SS lies more than 3 ps from the median of its level takes the
+size, and at most one flavour step (SLVT to LVT), whose delay at its load
+in the Liberty tables brings it nearest the median, provided that the
+cell's own output slew stays 8 ps inside the clock slew target. Each
+memory's buffer aims at a lead of 25 ps over the mean of its tile's
+registers. The step runs two passes. It adds and removes no cell, so the
+ECO changes the tree's sizes and flavours only. A second flavour step is
+not used: an ``ICGx2`` at 30 fF is 46 ps slower in RVT than in SLVT at SS,
+but only 15 ps at FF, so a tree balanced with RVT at SS falls apart at FF.
 
-The trunk, halves and branch wires route with the other clock nets above
-the leaves on M4 to M7. The global router takes a layer range for the
-clock class as a whole, and it applies it to every clock net that drives
-no register. In this tree these are the trunk and half wires, the branch
-nets and about 230 middle nets.
+The trunk and half wires route with the other clock nets above the leaves,
+on M4 to M7. The global router takes one layer range for every clock net
+that drives no register, which here are about 500 nets, the middle nets
+among them.
 
 .. list-table:: Clock tree budget at SS, from the port through the budgets' driver
    :header-rows: 1
 
    * - Part
      - Budget
-   * - port, root and trunk
-     - 100 ps
-   * - half wire and branch driver
-     - 90 ps
-   * - branch buffer and middle
-     - 80 ps
-   * - leaf driver
-     - 40 ps
+   * - port, root, trunk and half wires
+     - 130 ps
+   * - branch driver and branch buffer
+     - 60 ps
+   * - upper and section
+     - 55 ps
+   * - middle and leaf driver
+     - 70 ps
+   * - margin
+     - 15 ps
    * - insertion delay
-     - 310 ps, against the specification's 350 ps and the release target
-       of 330 ps
+     - 330 ps, the release target, against the specification's 350 ps
    * - skew across every flop and memory clock pin
      - 80 ps at most, and no more than release 1.2's 59.4 ps
 
@@ -597,7 +611,7 @@ small tree in the west strip.
 The per-header loop runs from memory to flop to memory. Any skew between a
 memory's clock pin and the flops around it comes out of setup, and the
 opposite skew becomes hold on the memories' inputs, which need 50 ps. The
-20 ps lead gives that hold margin, and T3 can spend it where it remains after
+25 ps lead gives that hold margin, and T3 can spend it where it remains after
 routing: the T3 path budget
 is about 670 ps of 1111 ps (flop 60, byte select 150, compares 120, version
 check and next-row select 90, address mux 60, wire 100, memory setup 55,

@@ -75,6 +75,14 @@ report_clock_arrivals $build_dir/clock_tree_eco_before.txt tile_of
 # clock balance on the extracted parasitics: the middle and leaf drivers and
 # the memories' buffers change size or flavour, and no clock cell is added
 # or taken out
+proc clock_cells {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[string match clock_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+  }
+  return [lsort $names]
+}
+set clock_cells_before [clock_cells]
 set clock_changes [balance_clock_drivers $eco_clock_passes {}]
 puts "eco clock balance: $clock_changes size or flavour changes"
 report_state "after clock balance"
@@ -306,6 +314,11 @@ dict for {name net} $changed_nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+
+# the ECO may size a clock cell or change its flavour, never add or remove one
+set clock_cells_after [clock_cells]
+puts "eco clock cells: [llength $clock_cells_before] before, [llength $clock_cells_after] after"
+if {$clock_cells_after ne $clock_cells_before} { error "eco: the clock cells changed in number or name" }
 
 global_connect
 save_stage eco_placed

@@ -3,7 +3,7 @@
 OWN_DB ?= $(FLOW_BUILD)/final.odb
 OWN_CHAIN_LIST ?= $(FLOW_BUILD)/scan_chains.txt
 IDLE_LIMIT_RATIO ?= 0.15
-OWN_CHECKS := scan-shift clock-tree hold-share vt-share idle-power xcheck check-floorplan
+OWN_CHECKS := scan-shift clock-tree hold-share vt-share idle-power xcheck check-floorplan release-targets
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,3 +37,9 @@ hold-share:
 
 vt-share:
 	$(call own_tcl_check,scripts/vt_share.tcl,vt_share)
+
+# the clock tree and power targets of release 1.3, from the reports of the
+# checks above and of the flow; the power tables need idle-power's activity
+release-targets:
+	@$(MAKE) --no-print-directory clock-power CHECK_DB=$(OWN_DB)
+	@$(PYTHON) scripts/release_targets.py build/own $(FLOW_BUILD)
