@@ -45,9 +45,9 @@ Stages
      - ``place.odb``
      - tie cells, port buffers, design-rule repair, legalization
    * - ``cts``
-     - ``flow/cts.tcl``, ``flow/clock_arrivals.tcl``
-     - ``cts.odb``, ``clock_tree_balanced.txt``, ``clock_tree.txt``
-     - clock tree, branch balancing, memory clock pins, setup and hold repair
+     - ``flow/cts.tcl``, ``flow/clock_balance.tcl``, ``flow/clock_arrivals.tcl``
+     - ``cts.odb``, ``clock_tree_built.txt``, ``clock_tree_balanced.txt``, ``clock_tree.txt``
+     - clock tree, balance by size and flavour, setup and hold repair
    * - ``global_route``
      - ``flow/global_route.tcl``, ``flow/hold_area.tcl``
      - ``global_route.odb``, ``clock_tree_global_route.txt``, ``hold_area.txt``
@@ -60,8 +60,8 @@ Stages
      - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``,
        ``flow/eco_check.tcl``
      - ``eco.odb``, ``eco_routed.spef``, ``eco.spef``, ``clock_tree_eco.txt``
-     - on the routed database: threshold swaps for clock insertion delay
-       and hold, delay on early clock branches, port buffers, slew,
+     - on the routed database: the clock balance by size and flavour,
+       threshold swaps for hold, port buffers, slew,
        capacitance and hold repair with incremental routing, and a check on
        extracted parasitics
    * - ``eco_swap``
@@ -104,14 +104,13 @@ Yosys and OpenROAD source it. The main values are these.
      - reason
    * - threshold voltages
      - LVT, RVT, SLVT
-     - The first gives the flops and the delay buffers of the clock tree.
-       SLVT is left to the mapper and to repair, and is held under 28% of the
-       cells.
+     - The first gives the flops. SLVT is left to the mapper and to repair,
+       and is held under 28% of the cells.
    * - ``clock_vt``
      - SLVT
-     - buffers and gates on the clock's path; in LVT the latest register's
-       clock arrived 428 ps after the port (run 05), in SLVT 358 ps at global
-       route (run 06)
+     - buffers and gates on the clock's path, of which the balance takes
+       some one step to LVT; in LVT the latest register's clock arrived
+       428 ps after the port (run 05), in SLVT 358 ps at global route (run 06)
    * - flop
      - ``DFFHQNx1``, then ``SDFHx1``
      - ``DFFHQx4``, which Yosys prefers, has no scan twin and is not used.
@@ -254,77 +253,71 @@ tile 5 to the west edge, 27 ps short at the clock tree stage (run 11).
 Clock tree
 ~~~~~~~~~~
 
-The core clock is built in two parts. The script places its own upper tree:
-a root buffer beside the ``clk`` pin in the channel of tile 3 and a trunk
-north to mid-height, where one spine buffer for each tap drives its own wire
-east or west to the tap. There is one tap for each tile and one for the west
-strip, each at mid-height in the channel west of the tile's table copy. A
-shared spine net put about 70 ps of wire ahead of the far taps. Every sink
-of ``clk`` moves to the tap of the tile it sits in, and each tile's gate (and
-the west strip's) is moved onto its tap. The trunk and spine nets carry a
-rule of double spacing at default width. At double width the router left 57
-Rect Only markers where a wide wire met a via or a default-width stub (the
-kit's RECTONLY rule on M2 to M7, run 06). Clock nets route on M4 to M7
-(``clock_layers``); with M6 and M7 alone every leaf net climbed to M6 and
-global routing overflowed. Clock wires are estimated on M6. The router is not
-told to keep the trunk on M7 and the spine on M6, so that part of the plan is
-open. The upper buffers use
-``BUFx16f``, a size the tree builder does not own, because it skips a net
-that already has one of its own buffers.
+The script builds the whole ``clk`` tree itself, with the levels of the
+plan's clock section; the tree builder builds only the ``hclk`` tree. The
+memories are taken off the clock first. A root buffer sits beside the
+``clk`` pin in the channel of tile 3, a trunk buffer at mid-height halfway
+between the two half buffers, and each half buffer between the outer taps
+of its half (``insert_buffer``, ``BUFx16f``). There is one tap for each tile
+and one for the west strip, at mid-height in the channel west of the tile's
+table copy. A spine buffer for each tap at the trunk, as in release 1.2,
+left tile 3's tap 75 ps ahead of the west strip's (trial b of run 15). The
+root, trunk and half nets carry a rule of double spacing at default width.
+At double width the router left 57 Rect Only markers where a wide wire met a
+via or a default-width stub (the kit's RECTONLY rule on M2 to M7, run 06).
 
-Each tap drives three loads: the tile's gate, a buffer for the free leaf
-gates of the tile and a buffer for its free registers. The tile gates are
-sized up to ``ICGx5`` and drive three buffers in turn: one for the
-registers, one for the small leaf gates and one for the large ones. A leaf
-gate with at most 32 registers drives them without a tree, sized ``ICGx2``
-to ``ICGx4`` by its load, because a tree of its own put two buffers behind
-every gate. A leaf gate whose registers spread over ``leaf_split_span`` (25
-um, width plus height) or more, or that has more than ``leaf_split_loads``
-(16) of them, is first copied, and each copy, placed at the centre of its
-part, drives one part of the registers; the parts are halves along the
-longer side, halved again until each is narrower and smaller. In run 08 every
-``ICGx3`` with such a spread gave its registers over 70 ps of slew at the
-slow corner, and none with less. A buffer for each part instead added a
-level, and the balancing then raised the whole tree's insertion by 26 ps
-(run 09). The copies keep the gate's clock, enable and test enable, so the
-netlist stays equal to the synthesized one. A leaf gate on the free clock
-with more than ``leaf_tree_loads`` (64) registers, which is each port's
-beat capture gate, is not copied: it is sized ``ICGx5`` and drives a tree of
-its own. Copied, its forty or so copies and their enable nets crowded the
-pin channels under the head buffers, and at global route hold into the
-capture registers read -85 ps before repair (run 11). The tree builder then builds the local trees below these
-buffers, below the large leaf gates and on ``hclk``.
+At each tap the tile's gate, each beat capture gate (a gate on the free
+clock with more than ``leaf_tree_loads``, 64, registers) and a free buffer
+for the tap's other loads are the branch drivers. Below each of them, from
+the bottom up:
 
-The tree builder balances each net on its own, so the branches are balanced
-afterwards at the slow corner, late, in two steps:
+* every leaf gate is copied until each copy drives one part of its
+  registers: parts of at most ``leaf_split_loads`` (16) registers within
+  ``leaf_split_span`` (25 um, width plus height), halved along the longer
+  side until they fit. The copies keep the gate's clock, enable and test
+  enable, so the netlist stays equal to the synthesized one. The flops on a
+  branch net get leaf buffers by the same rule;
+* each memory gets a buffer beside its clock pin;
+* middle buffers (``BUFx8``) each take one part of the leaf drivers, of at
+  most 24 load units within 40 um, where a gate's clock pin counts four;
+* two levels of an H-tree, section and upper buffers (``BUFx16f``), take the
+  middle and memory buffers in halves by count along the longer side of
+  their spread, and each half again. Each sits at the centre of the parts it
+  drives, so that the wires of one level come out of like length. Driven
+  from the tap across a whole tile, the far middle buffers of a branch came
+  90 ps after the near ones at global route, and 120 ps routed (trial f);
+* a branch buffer at the centre of the two upper buffers is the branch
+  driver's only load.
 
-* the link from each tap to its free-register buffer gets a chain of
-  ``BUFx4`` that brings the mean of the free registers to the mean of the
-  gated ones (``chain_step`` is the delay that one adds);
-* every leaf net whose registers arrive more than ``balance_window`` before
-  the target gets a chain of ``BUFx4`` in front of its registers, about one
-  for each ``balance_step`` of the shortfall. The target is the arrival that
-  all but the latest 0.5% of the registers meet. These buffers are made in
-  the database directly, since ``insert_buffer`` takes about 0.1 s a call at
-  this size.
+The cells below the half buffers are made in the database directly, since
+``insert_buffer`` takes about 0.1 s a call at this size. Clock drivers are
+then sized up by the slew at their sinks: every leaf gate and buffer whose
+worst sink reads more than ``clock_slew_target`` (64 ps at the slow corner,
+about 52 ps at the typical one) goes one size up, for up to three rounds,
+with leaf wires estimated as M4. The step runs on placement estimates,
+since resizing at global route stopped the parasitics estimator
+(``EST-0104``, run 08).
 
-Clock drivers are then sized by the slew at their sinks. Every leaf gate
-and tree buffer whose worst sink reads more than ``clock_slew_target`` (64
-ps at the slow corner, about 52 ps at the typical one) goes one size up, for
-up to three rounds. Leaf nets route on M4 and M5, so their wires are
-estimated as M4 for this step. In run 08, 46 leaf gates of 16 registers
-spread over a tile reached 71 ps at the typical corner against 60. The step
-runs here on placement estimates, since resizing at global route stopped the
-parasitics estimator (``EST-0104``).
+``flow/clock_balance.tcl`` then balances the tree by size and flavour. Level
+by level, from the branch buffers to the leaf drivers, each driver whose
+loads' mean late arrival at SS lies more than ``clock_balance_tolerance``
+(3 ps) from the median of its level takes the cell whose delay at its load
+brings its loads nearest that median. The delays come from the Liberty
+tables of the slow corner at an input slew of 40 ps
+(``flow/clock_cell_tables.py``), and a cell whose own output slew in the
+tables comes within 8 ps of the slew target is not taken. The candidates
+are the buffer and gate sizes of ``clock_buffer_sizes`` and
+``clock_gate_sizes`` in SLVT and LVT. A second flavour step is not offered,
+since RVT scales so differently from SLVT across corners that a tree
+balanced with it at SS fell apart at FF (review row F25). Each memory's
+buffer aims at its tile's mean register arrival less ``memory_clock_lead``
+(25 ps). The step runs ``clock_balance_passes`` (2) passes. Choosing one
+cell a driver from the tables replaced a search by trial swaps, which
+needed a timing update of 80 ms a swap and about 15 minutes a pass.
 
-The memories are taken off the clock before the tree is built, since the
-tree builder would give them a macro tree of their own. Afterwards each one
-gets a buffer beside its clock pin, fed from its gate, and then a delay chain
-until it leads the mean of its tile's registers by ``memory_clock_lead``
-(20 ps). Hung on a leaf buffer of the tree instead, a memory arrived up to
-100 ps late, because of its clock pin load. The SDC is then read again with
-``clock_tree_built`` set, the reordered chains get design-rule repair, and
-setup and hold are repaired, hold with ``HB1xp67`` released.
+The SDC is then read again with ``clock_tree_built`` set, the reordered
+chains get design-rule repair, and setup and hold are repaired, hold with
+``HB1xp67`` released.
 
 Hold repair before routing aims ``memory_hold_margin`` (20 ps) above the
 memories' own 50 ps, as a hold uncertainty on their clock pins that only the
@@ -369,54 +362,24 @@ misses hold there. The clock inputs keep the driver, since the insertion
 target counts from the driven port. Setup at the inputs is then timed a
 few picoseconds early, against several hundred picoseconds of slack, and
 every later stage and sign-off time the inputs with the driver again.
-Its first steps change the threshold flavour of cells and then take out
-the balancing buffer that drives each group still late. ASAP7's LVT, RVT
-and SLVT views of a cell share one footprint and pin geometry, so a swap
-changes no wire.
+ASAP7's LVT, RVT and SLVT views of a cell share one footprint and pin
+geometry, so a flavour swap changes no wire.
 
-* clock: the clock tree stage pads early leaf groups with chains of LVT
-  ``BUFx4`` sized on placement estimates, and with routed wires some padded
-  sinks end above the target. For every sink of ``clk`` later than 345 ps
-  (the specification's 350 ps less a margin), the chain buffer nearest to
-  it on its clock path that is not yet SLVT becomes SLVT, one a round, for
-  up to ten rounds;
-* clock, still late: a sink above 345 ps whose chain is all SLVT loses the
-  chain buffer that drives it, if every load of that buffer is a register's
-  clock pin. The loads move to the buffer's input net and the buffer is
-  removed, which takes one chain step off the group. This runs after the
-  incremental router has started (below), for up to two rounds. A changed
-  net loses its extracted parasitics, so each merged net is timed with a
-  pi model that holds the extracted wire capacitance of the two nets it
-  joins at its driver, and each of its loads gets the wire delay that the
-  extraction gave from the driver to it, through the removed buffer's
-  input wire for a moved load. Both are set at SS and at FF (review row
-  F9);
+* clock: the balance of the clock tree stage runs again on the extracted
+  parasitics, two passes, by size and flavour only. The stage counts the
+  clock cells (names ``clock_*`` and every gate) before it and after the
+  incremental routing, and stops when they differ, so the ECO adds and
+  removes none. A resized cell is legalized and its nets are routed again
+  with the others. The arrivals before the ECO and after this step are
+  written to ``clock_tree_eco_before.txt`` and
+  ``clock_tree_eco_estimate.txt``;
 * hold: on each path with less than 2 ps of hold slack, the data cell with
   the most setup slack, if that is at least 30 ps, takes the next slower
   flavour, SLVT to LVT or LVT to RVT, and is swapped back if setup then
   fails anywhere.
 
-Between the two, early branches of ``clk`` are slowed on the extracted
-arrivals. The floor is the latest sink less ``clock_skew_limit`` (80 ps, the
-specification's skew) plus ``eco_skew_margin`` (10 ps), which is left for the
-wires of the new nets. A memory aims to lead the mean of its tile's
-registers by ``memory_clock_lead`` as at the clock tree stage, but never
-below the floor. No sink is moved past the ceiling, which is the lower of
-the latest sink and 345 ps. For each sink below its target, the highest
-cell on its clock path whose sinks can all take the largest shortfall among
-them is slowed. A shortfall of at least half of ``chain_step`` gets LVT
-``BUFx4`` buffers (``clock_delay_eco_N``) at the cell's input, one for each
-step, placed on the cell for the legalizer to move. A smaller one gives the
-cell its next slower flavour, which keeps its wires. The registers are
-balanced first, because a memory's target moves with its tile's mean, and
-a memory is then slowed only on its own branch. New nets are timed with a
-wire of the spread of their pins plus 8 um at the M4 capacitance, and the
-step runs again for up to eight rounds. With 2 um, the head buffers of tiles
-0 to 2 came out 12 to 18 ps later than estimated once routed, and three of
-their write inputs missed hold at FF by up to 5.8 ps (run 11). The arrivals before the ECO and
-after this step are written to ``clock_tree_eco_before.txt`` and
-``clock_tree_eco_estimate.txt``. A later memory clock takes hold slack from
-the paths into the memory, and the hold repair below mends them.
+Release 1.2's ECO also took out balancing buffers and added delay buffers on
+the clock; the tree of release 1.3 has neither.
 
 Then one incremental routing round repairs what swaps cannot:
 

@@ -150,9 +150,13 @@ set memory_clock_lead 25
 
 # routing
 set signal_layers M2-M7
-# clock nets route on M4 to M7; with M6 and M7 alone every leaf net climbed
-# to M6 and global routing overflowed
-set clock_layers M4-M7
+# the router holds to the clock range only the clock nets that drive no
+# register: here the root, trunk, half, branch, upper, section and middle
+# nets. On M6 and M7 they left no overflow after 48 extra iterations and
+# took 24 ps off the latest flop at global route, against M4 to M7 (run 15,
+# trial k). With release 1.2's 2,600 delay buffer nets among them, global
+# routing had not converged after 35 (run 09).
+set clock_layers M6-M7
 set layer_adjustment 0.25
 
 set thread_count 8

@@ -5,9 +5,11 @@ Release 1.2 (run 14, commit ``a0eb2f4``) balances its ``clk`` tree with
 delay buffers sized on placement estimates, and its ECO then swaps and
 removes them on the routed database. Run 15 is a series of trials of a new
 tree on run 14's placed database (``place.odb``), with everything before
-the clock tree stage unchanged. No full run of the new tree was started:
-none of the trials reached the release targets at the tree stage or at
-global route, and the clock tree plan asks for that before a run.
+the clock tree stage unchanged. Trial n, the tree of
+commit ``e7596c2``, reached a skew of 60.8 ps and an insertion delay of
+362.0 ps at global route, against 111.7 and 400.3 ps for run 14's tree at
+the same stage, and run 15 was started from that commit (record
+``15_release.rst``).
 
 Baseline
 --------
@@ -201,3 +203,118 @@ as the tree stage times them, unless the row says otherwise.
        buffers
      - 306.0 to 378.8
      - 72.8
+   * - k
+     - j, with the branch buffers in the balance, which now takes the cell
+       whose Liberty delay at the driver's load comes nearest the median of
+       its level, from the sizes in SLVT and LVT
+     - 334.0 to 376.7
+     - 42.7
+   * - k at FF
+     - the same tree, fast corner
+     - 219.8 to 268.5
+     - 48.6
+   * - k at global route
+     - 
+     - 311.9 to 366.2
+     - 54.3
+   * - l
+     - k, with each memory's buffer one level above the flops' leaf drivers
+       in place of a middle buffer of its own
+     - 331.1 to 376.7
+     - 45.6
+   * - m
+     - l, without the branch buffer: the gate drives the two upper buffers
+     - 330.2 to 405.2
+     - 75.0
+   * - n
+     - l, with a memory lead of 25 ps (commit ``e7596c2``)
+     - 325.7 to 376.9
+     - 51.2
+   * - n at global route
+     - 
+     - 301.2 to 362.0
+     - 60.8
+
+The spread counts memories; the flops alone spread over 44.0 ps in trial n
+at the tree stage and 58.3 ps at global route.
+
+Causes and fixes
+----------------
+
+Spines. With one spine buffer for each tap at the trunk (trial b), the
+taps' arrival grew with their distance from the trunk, about 0.45 ps per um:
+tile 3's branch output at 164 ps, the west strip's at 239 ps. A trunk buffer
+halfway between two half buffers, each at the middle of its half's taps,
+brought the branch outputs within 20 ps of each other at global route
+(trial f).
+
+Branch nets. In trial f each branch buffer sat at the tap and drove every
+middle buffer of its tile. At global route a ``BUFx24`` middle buffer with
+17.7 fF of load showed 121 ps, nearly all of it in the wire from the tap,
+and the middle outputs of one tile spread over 120 ps. Trial f's detailed
+route and extraction (36.5 minutes of routing) kept that spread (235.0 to
+356.9 ps), while the levels above it came 20 to 30 ps earlier than at global
+route. Two levels of an H-tree between the branch buffer and the middle
+buffers (trial j) and the branch level in the balance (trial k) brought the
+flops to 54.3 ps at global route.
+
+Balance. Balancing by flavour steps on each driver's mean (trials d to h)
+oscillated (trial f: 97.8, 75.8, 101.3 ps), and its RVT steps made the
+skew worse at FF than at SS (review rows F25 and F26). A search by trial
+swaps with a timing update after each (trial i, first form) took about 15
+minutes a pass and was stopped. The balance now picks, for each driver, the
+cell whose table delay at its load brings it nearest its level's median,
+from the sizes in SLVT and LVT, and needs one timing update a level.
+
+Free branches and beat capture gates. Trial j's flops by branch kind: the
+free branches 306.5 to 350.4 ps, the beat capture branches 323.1 to 379.2
+ps and the tile gates' 337.6 to 380.9 ps. The free branches are light at
+every level; with the branch level balanced and one LVT step allowed
+(trial k) they came within the others' range.
+
+Removing the branch buffer (trial m) left each gate to drive the two upper
+buffers across its tile: the latest flop moved from 376.7 to 405.2 ps, and
+the branch buffer stays.
+
+Memories. With a middle buffer of its own under a section buffer, each
+memory's lead came out at 3.0 to 16.7 ps on the tree's estimate (trial k),
+and 7,066 hold buffers went to memory inputs at the tree stage, against
+4,545 in run 14's tree stage. One level above the flops and aimed at a
+lead of 25 ps (trial n), the leads came out at 10.8 to 27.2 ps, and 10.3
+to 29.9 ps at global route, and the tree stage added 4,957 hold buffers on
+memory inputs.
+
+Power at the tree stage
+-----------------------
+
+On the trials' ``cts.odb`` with placement estimates and run 14's workload
+activity (98.6% of pins annotated; the new clock nets take the clock's
+activity), ``make clock-power CHECK_SPEF=placement`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage database
+     - Standard cells (mW)
+     - Clock group (mW)
+     - Hold buffers
+   * - run 14
+     - 34.358
+     - 16.837
+     - 11,537
+   * - trial f
+     - 25.894
+     - 8.799
+     - 9,907
+   * - trial k
+     - 28.939
+     - 11.368
+     - 13,597
+   * - trial n
+     - 28.425
+     - 11.058
+     - 11,427
+
+The balance sizes leaf buffers up: in trial n they take 5.8 mW of the
+clock group's 11.1 mW, against 4.0 mW in trial f, whose tree was not
+balanced by size.
