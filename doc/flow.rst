@@ -136,8 +136,9 @@ Yosys and OpenROAD source it. The main values are these.
      - 24
      - set in the flow only, so that repair builds trees for wide nets
    * - routing layers
-     - M2 to M7, clock nets M4 to M7
-     - M8 and M9 carry only power
+     - M2 to M7, clock nets above the leaves M6 and M7
+     - M8 and M9 carry only power; the router holds only clock nets that
+       drive no register to the clock range
 
 Outline
 ~~~~~~~

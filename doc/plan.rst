@@ -576,10 +576,11 @@ ECO changes the tree's sizes and flavours only. A second flavour step is
 not used: an ``ICGx2`` at 30 fF is 46 ps slower in RVT than in SLVT at SS,
 but only 15 ps at FF, so a tree balanced with RVT at SS falls apart at FF.
 
-The trunk and half wires route with the other clock nets above the leaves,
-on M4 to M7. The global router takes one layer range for every clock net
-that drives no register, which here are about 500 nets, the middle nets
-among them.
+Every clock net above the leaves, from the trunk down to the middle
+buffers' nets, routes on M6 and M7: the global router holds to its clock
+layer range the clock nets that drive no register, about 500 here. The leaf
+nets route with the signals on M2 to M7. Release 1.2's 2,600 delay buffer
+nets made that range overflow, and its trunk ran on M5.
 
 .. list-table:: Clock tree budget at SS, from the port through the budgets' driver
    :header-rows: 1

@@ -8,8 +8,9 @@ tree on run 14's placed database (``place.odb``), with everything before
 the clock tree stage unchanged. Trial n, the tree of
 commit ``e7596c2``, reached a skew of 60.8 ps and an insertion delay of
 362.0 ps at global route, against 111.7 and 400.3 ps for run 14's tree at
-the same stage, and run 15 was started from that commit (record
-``15_release.rst``).
+the same stage, and run 15 was started from that commit. Trial k with the clock nets above
+the leaves held to M6 and M7 then reached 49.9 and 342.1 ps, and run 16 was
+started from commit ``a11f959`` with that layer range.
 
 Baseline
 --------
@@ -217,6 +218,10 @@ as the tree stage times them, unless the row says otherwise.
      - 
      - 311.9 to 366.2
      - 54.3
+   * - k at global route, clock nets above the leaves on M6 and M7
+     - 
+     - 292.2 to 342.1
+     - 49.9
    * - l
      - k, with each memory's buffer one level above the flops' leaf drivers
        in place of a middle buffer of its own
@@ -271,6 +276,15 @@ free branches 306.5 to 350.4 ps, the beat capture branches 323.1 to 379.2
 ps and the tile gates' 337.6 to 380.9 ps. The free branches are light at
 every level; with the branch level balanced and one LVT step allowed
 (trial k) they came within the others' range.
+
+Layers. The global router holds to its clock layer range only the clock
+nets that drive no register: here the root, trunk, half, branch, upper,
+section and middle nets, about 500. Trial k's tree stage routed globally
+with that range at M6 to M7 instead of M4 to M7 needed 48 extra iterations
+(12 with M4 to M7) and ended without overflow. Its section and upper nets
+went from M4 and M5 to M6 and M7, and its flops arrived at 292.2 to
+342.1 ps against 311.9 to 366.2 ps. Release 1.2's 2,600 delay buffer nets
+had made the same range overflow (run 09). Run 16 takes M6 to M7.
 
 Removing the branch buffer (trial m) left each gate to drive the two upper
 buffers across its tile: the latest flop moved from 376.7 to 405.2 ps, and
