@@ -1,5 +1,5 @@
-Run 15: trials of a core clock tree balanced by construction
-===========================================================
+Run 15: a core clock tree balanced by construction, trials and first run
+========================================================================
 
 Release 1.2 (run 14, commit ``a0eb2f4``) balances its ``clk`` tree with
 delay buffers sized on placement estimates, and its ECO then swaps and
