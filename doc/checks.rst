@@ -8,7 +8,9 @@ the share of SLVT cells, the idle power, the four-state run in which no
 control output is unknown after reset, and the floorplan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing
 layers). Each has a short script of the project's own under ``scripts/`` or
-``tests/``. ``make own-checks`` runs all seven, and ``make signoff`` runs
+``tests/``. The clock tree and power targets of release 1.3 have one more
+(``release-targets``); it fails on run 14's reports and on a report line it
+cannot find. ``make own-checks`` runs all eight, and ``make signoff`` runs
 them beside the sign-off command, with their output in
 ``build/own/own_checks.log``. The four-state run and the floorplan script
 also run in CI (``make xcheck``, ``make check-floorplan``).
@@ -67,6 +69,15 @@ files go to ``build/own/``.
      - ``scripts/check_floorplan.py``
      - floorplan and scan targets of the placed database
      - the specification's floorplan section
+     - none
+   * - ``release-targets``
+     - ``scripts/release_targets.py``
+     - the clock tree and power targets of release 1.3: standard-cell and
+       clock network power, insertion and skew after the ECO and before it,
+       memory leads, hold buffers on memory inputs, clock cells added by
+       the ECO, idle ratio, hold buffer share
+     - 90% and 75% of release 1.2's power, 330 ps, 59.4 ps, 10 to 30 ps,
+       fewer than 4,677, none, 0.032, 8.21%
      - none
 
 The limits are the specification's. An override only serves to see a check

@@ -331,9 +331,27 @@ foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 
-# the host clock's own tree
+# the host clock's own tree, with a tree below each of its gates that has
+# more registers than the largest leaf gate size takes; the smaller gates
+# drive their registers, sized by their load. Left at ICGx1 with the tree
+# builder above them only, 75 host registers behind three gates of up to 64
+# registers saw up to 198 ps of clock slew at TT (run 15).
+set host_net [[$block findBTerm hclk] getNet]
+set host_nets [list [$host_net getName]]
+foreach iterm [$host_net getITerms] {
+  if {![$iterm isInputSignal] || ![is_gate $iterm]} continue
+  set gate [$iterm getInst]
+  set loads [llength [input_loads [[$gate findITerm GCLK] getNet]]]
+  if {$loads > [lindex $leaf_gate_sizes end-1]} {
+    $gate swapMaster [$db findMaster $tile_gate_cell]
+    lappend host_nets [[[$gate findITerm GCLK] getNet] getName]
+  } else {
+    $gate swapMaster [lindex [sized [join $leaf_gate_masters] $loads] 0]
+  }
+}
 set clock_buffers [lmap size {4 6f 8 12f} { string cat BUFx$size _ASAP7_75t_ $clock_vt }]
-clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -buf_list $clock_buffers -root_buf $clock_buffer \
+# the tree builder splits its net list at spaces, so it gets a plain string
+clock_tree_synthesis -clk_nets [join $host_nets " "] -buf_list $clock_buffers -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
 set_propagated_clock [get_clocks clk]
@@ -361,7 +379,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {![dict exists $clock_sizes $master] || [regexp {^clock_(root|trunk|half)} [$inst getName]]} continue
     set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
     set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq "NULL" || (![string match ICG* $master] && [$net getSigType] ne "CLOCK")} continue
     set worst 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue

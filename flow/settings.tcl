@@ -152,7 +152,7 @@ set memory_clock_lead 25
 set signal_layers M2-M7
 # the router holds to the clock range only the clock nets that drive no
 # register: here the root, trunk, half, branch, upper, section and middle
-# nets. On M6 and M7 they left no overflow after 48 extra iterations and
+# nets. On M6 and M7 they left no overflow after 49 extra iterations and
 # took 24 ps off the latest flop at global route, against M4 to M7 (run 15,
 # trial k). With release 1.2's 2,600 delay buffer nets among them, global
 # routing had not converged after 35 (run 09).

@@ -280,8 +280,8 @@ every level; with the branch level balanced and one LVT step allowed
 Layers. The global router holds to its clock layer range only the clock
 nets that drive no register: here the root, trunk, half, branch, upper,
 section and middle nets, about 500. Trial k's tree stage routed globally
-with that range at M6 to M7 instead of M4 to M7 needed 48 extra iterations
-(12 with M4 to M7) and ended without overflow. Its section and upper nets
+with that range at M6 to M7 instead of M4 to M7 needed 49 extra iterations
+(11 with M4 to M7) and ended without overflow. Its section and upper nets
 went from M4 and M5 to M6 and M7, and its flops arrived at 292.2 to
 342.1 ps against 311.9 to 366.2 ps. Release 1.2's 2,600 delay buffer nets
 had made the same range overflow (run 09). Run 16 takes M6 to M7.
@@ -332,3 +332,118 @@ activity), ``make clock-power CHECK_SPEF=placement`` reads:
 The balance sizes leaf buffers up: in trial n they take 5.8 mW of the
 clock group's 11.1 mW, against 4.0 mW in trial f, whose tree was not
 balanced by size.
+
+Run 15
+------
+
+Run 15 is one ``make signoff SIGNOFF_ARGS=--record`` of commit ``e7596c2``
+from a clean checkout with an empty build folder (00:30 to 03:11). It
+reproduced trial n up to global route exactly. Detailed routing took 45.5
+minutes and left no violation; the ECO routed on its first attempt in 22.3
+minutes and added 109 hold buffers (run 14: 767).
+
+.. list-table:: Clock tree of run 14 and run 15, SS, from the port through the budgets' driver
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+   * - cells from the port to a flop (latest path)
+     - nine, and two balancing buffers
+     - nine
+   * - clock tree stage, estimate: earliest to latest (ps)
+     - 343.4 to 397.8
+     - 325.7 to 376.9
+   * - global route: earliest to latest, skew (ps)
+     - 288.6 to 400.3, 111.7
+     - 301.2 to 362.0, 60.8
+   * - routed, before the ECO: earliest to latest, skew (ps)
+     - 264.0 to 377.4, 113.4
+     - 278.0 to 341.4, 63.4 (flops alone 54.6)
+   * - after the ECO, extracted: earliest to latest, skew (ps)
+     - 286.6 to 346.0, 59.4
+     - 284.7 to 339.5, 54.9 (flops alone 46.4)
+   * - memory leads after the ECO (ps)
+     - 0.0 to 22.3
+     - 14.1 to 27.9
+   * - clock cells added or removed by the ECO
+     - 226 removed, delay buffers added
+     - none; 833 size or flavour changes
+   * - hold buffers at global route
+     - 11,747 (7.73%)
+     - 11,763 (8.01%)
+   * - SLVT, percent of cell area after the swap stage
+     - 10.39
+     - 6.36
+
+The skew counts the memories, and with leads of up to 27.9 ps a memory is
+the earliest sink: the flops alone spread over 46.4 ps after the ECO.
+Before the ECO the tree missed both targets, 341.4 ps against 330 ps and
+63.4 ps against 59.4 ps; after it the insertion delay still missed (339.5
+ps).
+
+.. image:: clock_nets_15.png
+   :width: 600
+
+Run 15's clock nets after the ECO: root, trunk and halves white, branch,
+upper and section nets red, middle and memory nets blue, leaf nets green,
+memories blue blocks. ``clock_nets_14.png`` shows run 14's tree in the same
+colours, where the balancing delay buffers' nets draw blue.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF FAIL``: 27 checks passed, ``clocks`` failed, six not applicable.
+The sign-off command's lines::
+
+  FAIL  clocks       14 of 16 items passed, 2531 s
+        fail slew/func/TT: 197.98 ps (at most 60), u_bridge.hrdata[23]_reg/CLK; 75 of 15968 pins over
+        fail slew/shift/TT: 197.98 ps (at most 60), u_bridge.hrdata[23]_reg/CLK; 75 of 15968 pins over
+
+The 75 pins are host registers. The new tree stage left the gates of
+``hclk`` at ``ICGx1`` and built the tree builder's tree above them only; up
+to 64 registers hung on one ``ICGx1``. Release 1.2's stage had sized them,
+and built a tree below each one with more than 32 registers, as it did for
+every gate. The fix restores that for the host
+clock's gates, and the slew sizing now also reads gates whose output net is
+not marked as a clock net. It was checked at the tree stage only, not in a full run: on
+placement estimates with M4 wires, the host registers' worst clock slew at
+SS is 302.7 ps with 75 pins over 64 ps in run 15's ``cts.odb``, and 57.5 ps
+with none over in trial p, the same stage with the fix. The ``clk`` sinks
+read 56.9 ps in both.
+
+The own checks all passed but the release targets (``make
+release-targets``), which met 7 of 11:
+
+.. code-block:: text
+
+  standard-cell power under the workload, mW               28.412  met   at most 31.2
+  clock network power under the workload, mW               10.772  met   at most 12.645
+  hold buffers on memory inputs                              5257  MISS  fewer than 4677
+  insertion delay at SS, final, ps                          339.5  MISS  at most 330
+  skew at SS, final, ps                                      54.9  met   at most 59.4
+  insertion delay at SS, routed before the ECO, ps          341.4  MISS  at most 330
+  skew at SS, routed before the ECO, ps                      63.4  MISS  at most 59.4
+  memory leads at SS, ps                               14.1..28.2  met   10 to 30
+  clock cells added or removed by the ECO                       0  met   none
+  idle over workload power                                  0.022  met   at most 0.032
+  hold buffers, percent of cell area                         8.09  met   at most 8.21
+
+Idle power fell from 1.126 to 0.618 mW. Setup closed at +12.6 ps (SS),
+hold at +1.7 ps (FF) after five swaps, SLVT 7.18% of cells, and the views'
+read-back held at every input (+5.2 ps ``func``, +7.2 ps ``shift`` at
+FF). Cell area 10,704 um2 (run 14: 11,116 um2).
+
+Run 15 is not a release: release 1.2 stays the signed-off release.
+
+What limits the missed targets:
+
+* insertion delay: nine cells from the port, with the trunk, halves and the
+  H-tree nets on M4 and M5. Holding the nets above the leaves to M6 and M7
+  took 24 ps off at global route (trial k), and run 16 carries it;
+* skew before the ECO: the memories lead by up to 29.6 ps, so a memory is
+  the earliest sink; the flops alone spread over 54.6 ps. A lead nearer
+  15 ps would keep the memories inside the flops' spread;
+* hold buffers on memory inputs: the lead is set against the tile mean,
+  and the flops that launch into a memory can be earlier than that mean
+  (row F30).

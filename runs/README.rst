@@ -353,7 +353,48 @@ the runs are of the committed RTL.
        skew 59.4 ps, insertion 346.0 ps, hold buffers 8.21%; own scripts
        all pass
 
+   * - ``15_clock_tree.rst`` trials a to p
+     - e7596c2 and its predecessors: new clock tree on run 14's placed
+       database
+     - clock tree stage; global route for f, h, k, n; detailed route and
+       extraction for f
+     - +3.6 (n, global route)
+     - 0.0
+     - +3.4 (n, global route)
+     - 0 (k on M6 and M7 after 49 extra iterations)
+     - 0 (f)
+     - 10,700 (n, global route)
+     - spread at global route 121.3 (f), 54.3 (k), 49.9 (k, M6 and M7),
+       60.8 ps (n); insertion 362.0 ps (n) against run 14's 400.3 ps;
+       clock group 11.1 mW at the tree stage (run 14: 16.8)
+   * - ``15_clock_tree.rst`` run 15
+     - e7596c2, clean checkout, empty build folder
+     - sign-off
+     - +12.6
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 10,704
+     - SIGNOFF FAIL (clocks: 75 host-clock register pins over the 60 ps
+       slew limit at TT); release targets 7 of 11; skew 54.9 ps, insertion
+       339.5 ps, 28.412 mW standard cells, clock network 10.772 mW, idle
+       2.2%; other own scripts pass
+   * - ``15_clock_tree.rst`` run 16
+     - a11f959, clock nets above the leaves on M6 and M7
+     - global route in one make; detailed route resumed after it was
+       killed for memory
+     - +2.0 (global route)
+     - 0.0
+     - +2.4 (global route)
+     - 0 (49 extra iterations)
+     - not yet routed
+     - not reported
+     - at global route: insertion 340.7 ps, skew 56.4 ps, hold buffers
+       7.92%; detailed route resumed, not finished at this commit
+
 ``routed.png`` shows the final database of run 14 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
-routing.
+routing. ``clock_nets_14.png`` and ``clock_nets_15.png`` show the clock nets
+of runs 14 and 15 by level (``scripts/layout_png.py --clock``).
 
