@@ -255,7 +255,11 @@ Clock tree
 ~~~~~~~~~~
 
 The script builds the whole ``clk`` tree itself, with the levels of the
-plan's clock section; the tree builder builds only the ``hclk`` tree. The
+plan's clock section; the tree builder builds only the ``hclk`` tree, and a
+tree below each host clock gate with more than 32 registers, which is sized
+``ICGx5``. The smaller host clock gates are sized ``ICGx2`` to ``ICGx4`` by
+their load. Run 15 left them at ``ICGx1`` and failed the clock slew limit
+at 75 host register pins. The
 memories are taken off the clock first. A root buffer sits beside the
 ``clk`` pin in the channel of tile 3, a trunk buffer at mid-height halfway
 between the two half buffers, and each half buffer between the outer taps
