@@ -3,14 +3,15 @@ Run 15: a core clock tree balanced by construction, trials and first run
 
 Release 1.2 (run 14, commit ``a0eb2f4``) balances its ``clk`` tree with
 delay buffers sized on placement estimates, and its ECO then swaps and
-removes them on the routed database. Run 15 is a series of trials of a new
+removes them on the routed database. This record holds the trials of a new
 tree on run 14's placed database (``place.odb``), with everything before
-the clock tree stage unchanged. Trial n, the tree of
-commit ``e7596c2``, reached a skew of 60.8 ps and an insertion delay of
-362.0 ps at global route, against 111.7 and 400.3 ps for run 14's tree at
-the same stage, and run 15 was started from that commit. Trial k with the clock nets above
-the leaves held to M6 and M7 then reached 49.9 and 342.1 ps, and run 16 was
-started from commit ``a11f959`` with that layer range.
+the clock tree stage unchanged, and the two full runs that followed. Trial
+n, the tree of commit ``e7596c2``, reached a skew of 60.8 ps and an
+insertion delay of 362.0 ps at global route, against 111.7 and 400.3 ps
+for run 14's tree at the same stage, and run 15 was started from that
+commit. Trial k with the clock nets above the leaves held to M6 and M7 then
+reached 49.9 and 342.1 ps, and run 16 was started from commit ``a11f959``
+with that layer range.
 
 Baseline
 --------
