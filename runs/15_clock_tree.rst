@@ -448,3 +448,50 @@ What limits the missed targets:
 * hold buffers on memory inputs: the lead is set against the tile mean,
   and the flops that launch into a memory can be earlier than that mean
   (row F30).
+
+Run 16
+------
+
+Run 16 is ``make signoff SIGNOFF_ARGS=--record`` of commit ``a11f959``,
+which holds the clock nets above the leaves to M6 and M7, from a clean
+checkout (00:57). Global routing needed 49 extra iterations and ended
+without overflow; at global route the flops arrived at 292.5 to 340.7 ps
+(memories from 284.3 ps, skew 56.4 ps), with hold buffers at 7.92% of cell
+area. Its detailed route was paused while run 15's ECO route ran and then
+killed by the kernel for memory at 02:32, with 29.9 GB in use, while run
+15's sign-off ran beside it; the pause watched only the other run's
+routes. ``make route`` was then run again in the same build (03:06 to
+03:52): 44.5 minutes, no violation. Its extraction was read with the flow's
+``report_clock_arrivals`` and the budgets' driver on ``clk``; the ECO and
+the later stages were not run, so run 16 is not a release run.
+
+.. list-table:: Routed, before the ECO, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+     - Run 16
+   * - insertion delay (ps)
+     - 377.4
+     - 341.4
+     - 320.5
+   * - skew, flops and memories (ps)
+     - 113.4
+     - 63.4
+     - 59.2
+   * - flops alone (ps)
+     - 91.0
+     - 54.6
+     - 51.2
+   * - memory leads (ps)
+     - 
+     - 10.9 to 29.6
+     - 11.3 to 29.9
+   * - root, trunk and half outputs (ps)
+     - 
+     - 
+     - 32.9, 72.3, 110.8
+
+Run 16's routed tree meets the release's insertion and skew targets before
+the ECO, the skew by 0.2 ps, with the memories again the earliest sinks.

@@ -388,10 +388,12 @@ the runs are of the committed RTL.
      - 0.0
      - +2.4 (global route)
      - 0 (49 extra iterations)
-     - not yet routed
+     - 0
      - not reported
      - at global route: insertion 340.7 ps, skew 56.4 ps, hold buffers
-       7.92%; detailed route resumed, not finished at this commit
+       7.92%; routed before the ECO (detailed route run again alone,
+       44.5 min): insertion 320.5 ps, skew 59.2 ps, memory leads 11.3 to
+       29.9 ps; ECO and later stages not run
 
 ``routed.png`` shows the final database of run 14 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
