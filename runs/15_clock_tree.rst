@@ -495,3 +495,29 @@ the later stages were not run, so run 16 is not a release run.
 
 Run 16's routed tree meets the release's insertion and skew targets before
 the ECO, the skew by 0.2 ps, with the memories again the earliest sinks.
+
+``make final`` was then run in the same build (04:03 to 04:41), and the own
+checks ``clock-tree``, ``hold-share``, ``idle-power`` and
+``release-targets``; the sign-off command was not run. The ECO changed 833
+clock cells in size or flavour and none in number, added 161 hold buffers
+and routed on its first attempt (25.5 min). Setup +16.7 ps at SS, hold
++1.6 ps at FF after two swaps. The same host clock gates as in run 15 are
+in this build, so its clock slew would fail as run 15's did.
+
+.. code-block:: text
+
+  standard-cell power under the workload, mW               28.490  met   at most 31.2
+  clock network power under the workload, mW               10.775  met   at most 12.645
+  hold buffers on memory inputs                              5172  MISS  fewer than 4677
+  insertion delay at SS, final, ps                          318.1  met   at most 330
+  skew at SS, final, ps                                      48.4  met   at most 59.4
+  insertion delay at SS, routed before the ECO, ps          320.5  met   at most 330
+  skew at SS, routed before the ECO, ps                      59.2  met   at most 59.4
+  memory leads at SS, ps                               14.5..28.1  met   10 to 30
+  clock cells added or removed by the ECO                       0  met   none
+  idle over workload power                                  0.022  met   at most 0.032
+  hold buffers, percent of cell area                         8.02  met   at most 8.21
+  release_targets: FAIL 10 of 11 targets met
+
+The hold buffers on memory inputs are the one target that both runs
+missed (5,257 and 5,172 against 4,677).

@@ -382,8 +382,8 @@ the runs are of the committed RTL.
        2.2%; other own scripts pass
    * - ``15_clock_tree.rst`` run 16
      - a11f959, clock nets above the leaves on M6 and M7
-     - global route in one make; detailed route resumed after it was
-       killed for memory
+     - global route in one make; detailed route run again after it was
+       killed for memory, then ``make final``
      - +2.0 (global route)
      - 0.0
      - +2.4 (global route)
@@ -393,7 +393,9 @@ the runs are of the committed RTL.
      - at global route: insertion 340.7 ps, skew 56.4 ps, hold buffers
        7.92%; routed before the ECO (detailed route run again alone,
        44.5 min): insertion 320.5 ps, skew 59.2 ps, memory leads 11.3 to
-       29.9 ps; ECO and later stages not run
+       29.9 ps; then ``make final`` and four own checks, no sign-off:
+       insertion 318.1 ps, skew 48.4 ps, release targets 10 of 11 (hold
+       buffers on memory inputs 5,172 missed)
 
 ``routed.png`` shows the final database of run 14 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
