@@ -249,6 +249,7 @@ class PatchUnit:
         self.free_head = self.link[row]
         self.free_count -= 1
         self.live[row] = True
+        self.count[row] = 0
         return row
 
     def release(self, row):

@@ -226,7 +226,10 @@ module prs_refcount (
           result[QUEUED_BIT] = 1'b1;
         end
       end
+      // a row taken from the free list starts with a count of 0, whatever
+      // the host wrote to it while it was free; its link stays
       OP_POP: begin
+        result[COUNT_LOW +: 10] = '0;
         result[LIVE_BIT] = 1'b1;
       end
       OP_RELEASE: begin
