@@ -251,11 +251,11 @@ Resets
      - Released
    * - ``rst_n``
      - ``clk``
-     - 20 ns with both clocks running
+     - 20 ns (18 cycles) with both clocks running at their rated periods
      - on the second rising edge of ``clk`` after it is sampled high
    * - ``hresetn``
      - ``hclk``
-     - 20 ns with both clocks running
+     - 20 ns (8 cycles) with both clocks running at their rated periods
      - on the second rising edge of ``hclk`` after it is sampled high
 
 Both resets are asynchronous at the pins. Each enters its own domain through

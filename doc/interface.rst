@@ -208,7 +208,8 @@ A transfer is taken in a cycle with ``hsel``, ``hready`` and ``htrans[1]``
 high. ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not taken: a burst is served
 as single transfers. A transfer that is not a word, that is not word aligned
 or that names no register gets an ERROR response. An ERROR response takes
-two cycles: ``hreadyout`` low and ``hresp`` high, then both high. A transfer
+two cycles: ``hreadyout`` low and ``hresp`` high, then both high. A write to
+``ID``, ``STATUS`` or ``PATCH`` gets ERROR. A transfer
 to ``ID`` or ``STATUS`` ends in the next cycle with no wait state. A
 transfer that needs the core waits until the core has answered, about eight
 ``hclk`` cycles.
@@ -236,7 +237,9 @@ list is built.
      - ``STATUS``
      - R
      - [0] core out of reset, [1] free list built, [2] patch busy,
-       [3] graph committed, [4] admission version, [5] last commit refused
+       [3] graph committed, [4] admission version, [5] last commit refused;
+       once a ``COMMIT`` write has ended, shows the patch busy or, when it
+       has finished, that commit's result in [5]
    * - 0x010
      - ``COMMIT``
      - R/W
@@ -252,7 +255,9 @@ list is built.
      - ``STAGE``
      - R/W
      - staged row ``(addr - 0x400) / 16``, bits ``32w+31:32w`` of it where
-       ``w = addr[3:2]``; writes get ERROR while a patch is busy
+       ``w = addr[3:2]``; reads back every bit as written, bits 127:121
+       included, and the patch writes those as 0 to the table; writes get
+       ERROR while a patch is busy
    * - 0x800 to 0xBFC
      - ``REFCOUNT``
      - R/W
@@ -264,8 +269,12 @@ list is built.
      - entry ``(addr - 0xC00) / 4``: write adds [9:0] to the count, modulo
        1024, in one operation; read as ``REFCOUNT``
 
-All other addresses get ERROR. Unused bits read as 0 and are ignored on
-write.
+All other addresses get ERROR. Unused bits of the other registers read as
+0 and are ignored on write.
+
+After a core reset the commit result in ``COMMIT`` and ``PATCH[6:4]`` reads
+0, ``STATUS[5]`` is 0, the admission version (``STATUS[4]``, ``PATCH[17]``)
+is 0, and ``PATCH[27:20]`` reads 0 until the first commit.
 
 .. list-table:: Patch state and commit result
    :header-rows: 1
@@ -292,6 +301,9 @@ write.
    * - 5
      - promote
      -
+
+Where several reasons for a refusal apply, the result is the first of 4, 3,
+1 and 2 that applies.
 
 Requests that meet
 ==================

@@ -105,7 +105,8 @@ and the patch unit writes all six copies alike.
        used only in the staging buffer and written as 0 to the table
    * - 127:121
      - reserved
-     - written as 0, ignored
+     - kept as written in the staging buffer, written as 0 to the table,
+       ignored
 
 An entry ``e`` matches the key when ``valid<e>`` is set and
 ``(key & mask<e>) == (value<e> & mask<e>)``. Entry 0 has priority over
@@ -200,7 +201,10 @@ them. While the valid flag is set, the tile gate stays open for the edge
 that writes the beat.
 
 Complete heads wait in arrival order. The oldest is admitted once a result
-entry is free and, for a head that must be walked, a context is free. The
+entry is free and, for a head that must be walked, a context is free. On an
+engine with both free, a head is admitted two or three cycles after the
+beat that ends it. The version that its result carries, ``MALFORMED`` and
+``NO_GRAPH`` results included, is fixed at admission. The
 result buffer has ``CONTEXTS + 1`` entries, taken in arrival order at
 admission, so a long walk can never be overtaken into a full buffer.
 Results leave the buffer in arrival order.
@@ -290,9 +294,17 @@ The host starts a commit by writing the number of staged rows ``N`` to
    exceeds the free row count, if a valid pointer of a staged row names a
    table row that is not live, or a staged row of lower index, or a staged
    index of ``N`` or more, or if a staged row other than row 0 is named by
-   no other staged row.
-#. Allocate. ``N`` rows are taken from the free list, staged row ``i`` going
-   to table row ``map[i]``.
+   no other staged row. Where several reasons apply, the code is the first
+   of 4, 3, 1 and 2 that applies. The rows that a patch replaces are freed
+   only after its flip, so a commit of ``N`` rows needs ``N`` rows free
+   beforehand, and a table with no free row refuses every commit of 1 to 64
+   rows with code 3 until a core reset.
+#. Allocate. ``N`` rows are taken from the head of the free list in link
+   order, staged row ``i`` going to table row ``map[i]``. So ``map[0]`` is
+   the root that ``PATCH[27:20]`` shows after the flip, and ``map[i+1]`` is
+   the row that the free-list link of ``map[i]`` (``REFCOUNT[17:10]``) named
+   when it was taken. A live row keeps that link until it is released. Each
+   row taken starts with a count of 0.
 #. Write. Each staged row is written into all six table copies with its
    pointers resolved, its ``staged`` flags cleared and only the new
    version's bit set in ``version_mask``. The reference count of each child
@@ -361,10 +373,12 @@ nothing issues in a cycle whose edge carries a write. The only forwarding
 path is from the write stage to the compute stage for the same entry. Host
 writes, atomic adds and reads go through the same pipeline, and a host
 write reads and discards the old word so that it keeps its place in the
-order. A decrement to zero raises the release in the compute stage.
+order. A decrement to zero raises the release in the compute stage. A
+host write or add never releases a row, even when it leaves a count of 0.
 
 After a core reset the patch unit builds the free list in 256 cycles, with
-every row free, a count of 0 and each row linked to the next. Until then
+every row free, a count of 0, each row linked to the next and row 255
+linked to row 0. Until then
 every transfer that needs the patch unit gets an ERROR response, and
 ``STATUS`` shows the build as not done.
 
@@ -417,7 +431,9 @@ no graph is committed.
        half serves the next request only after that
 
 Minimum lengths, with both clocks running: ``rst_n`` low for at least 20 ns
-and ``hresetn`` low for at least 20 ns. The bridge alone needs 14.5 ns of
+and ``hresetn`` low for at least 20 ns. These hold at the rated periods of
+1.111 ns for ``clk`` and 2.5 ns for ``hclk``, and no other period is
+supported in functional mode. The bridge alone needs 14.5 ns of
 ``rst_n``, so that a withdrawn request reaches the core before the core
 leaves reset, and 11.1 ns of ``hresetn``, so that the cleared toggles settle
 before either half resumes, each allowing one late synchronizer resolution.
@@ -448,7 +464,8 @@ half copies the held request into its own registers and drives a one-cycle
 request to the patch unit. On the answer it stores the read data and error
 flag and flips the acknowledge toggle. The slave ends the transfer with OKAY
 or ERROR once the synchronized acknowledge matches. A core access takes 8
-``hclk`` cycles, 9 in the worst case, when the patch unit answers in one
+``hclk`` cycles, 9 in the worst case, counted from the address phase to the
+last cycle of the data phase, both included, when the patch unit answers in one
 cycle, and one more ``hclk`` cycle for about every two more core cycles.
 
 The core reset never touches the acknowledge toggle or the held response.
