@@ -1820,6 +1820,8 @@ module tb_volturno_prs;
       $display("NOTE the release was held back by a long walk in flight");
     if (collide_before == 0 || collide_after == 0)
       fail("the count writes never straddled the release");
+
+    refcount_alloc_cases();
   endtask
 
   task automatic run_random();
@@ -1847,6 +1849,237 @@ module tb_volturno_prs;
     run_steps(step);
     set_ready_all(READY_ALWAYS);
     drain();
+  endtask
+
+  // counts written to free rows, part of the refcount run
+
+  localparam int ALLOC_OFFSETS = 24;
+
+  logic [127:0] staged_copy [64];
+  bit staged_known [64] = '{default: 1'b0};
+  int chain_patches = 0;
+
+  function automatic logic [127:0] end_row(input logic [7:0] header_id);
+    logic [127:0] row;
+    row = '0;
+    row[95:88] = header_id;
+    row[103:96] = 8'd4;
+    row[114] = 1'b1;
+    return row;
+  endfunction
+
+  // a chain of size rows, each naming the next once; row 0 also names table
+  // row keep_root unless that is negative
+  function automatic logic [127:0] chain_row(input int index, input int size,
+                                             input int keep_root);
+    logic [127:0] row;
+    row = end_row(8'(8'h40 + index));
+    if (index < size - 1) begin
+      row[114] = 1'b0;
+      row[87:80] = 8'(index + 1);
+      row[117] = 1'b1;
+      row[120] = 1'b1;
+    end
+    if (index == 0 && keep_root >= 0) begin
+      row[39:32] = 8'(keep_root);
+      row[115] = 1'b1;
+    end
+    return row;
+  endfunction
+
+  // the staging buffer keeps its words through commits and core resets, so
+  // only the words that differ are written
+  task automatic stage_changed(input int index, input logic [127:0] row);
+    for (int word = 0; word < 4; word++)
+      if (!staged_known[index] || staged_copy[index][32 * word +: 32] != row[32 * word +: 32])
+        write_reg(ADDR_STAGE + 12'(16 * index + 4 * word), row[32 * word +: 32]);
+    staged_copy[index] = row;
+    staged_known[index] = 1'b1;
+  endtask
+
+  task automatic commit_rows(input int count, input string label, output logic [31:0] patch);
+    write_reg(ADDR_COMMIT, 32'(count));
+    wait_patch_idle();
+    read_reg(ADDR_PATCH, patch);
+    if (patch[6:4] != 3'd0)
+      fail($sformatf("%s: commit of %0d rows ended with result %0d", label, count, patch[6:4]));
+  endtask
+
+  task automatic expect_row(input int row, input bit live, input int count, input string label);
+    logic [31:0] value;
+    read_refcount(row, value);
+    if (value[18] != live || value[9:0] != 10'(count))
+      fail($sformatf("%s: row %0d reads count %0d live %0d, expected count %0d live %0d", label,
+                     row, value[9:0], value[18], count, live));
+  endtask
+
+  task automatic expect_free(input logic [31:0] patch, input int free, input string label);
+    if (patch[16:8] != 9'(free))
+      fail($sformatf("%s: PATCH shows %0d free rows, expected %0d", label, patch[16:8], free));
+  endtask
+
+  // chains from the head of the free list until the row is live. each chain
+  // also names the current root, so nothing is released and the list is
+  // used up in link order. the release order is not specified, so a short
+  // first chain is followed by chains of 64, and a row left as the last
+  // free one is taken by a one-row patch that drops the rest.
+  task automatic take_free_row(input int row, input string label);
+    logic [31:0] value;
+    logic [31:0] patch;
+    int free;
+    int size;
+    int keep_root;
+    read_refcount(row, value);
+    for (int round = 0; round < 8 && !value[18]; round++) begin
+      read_reg(ADDR_PATCH, patch);
+      free = int'(patch[16:8]);
+      if (free >= 2) begin
+        size = round == 0 ? 4 : 64;
+        if (size > free - 1)
+          size = free - 1;
+        keep_root = int'(patch[27:20]);
+      end else begin
+        size = 1;
+        keep_root = -1;
+      end
+      for (int i = 0; i < size; i++)
+        stage_changed(i, chain_row(i, size, keep_root));
+      commit_rows(size, label, patch);
+      chain_patches++;
+      read_refcount(row, value);
+    end
+    if (!value[18])
+      fail($sformatf("%s: row %0d still free after the chain patches", label, row));
+    else if (value[9:0] != 10'd1)
+      fail($sformatf("%s: row %0d taken from the free list with count 3 reads count %0d, expected 1",
+                     label, row, value[9:0]));
+  endtask
+
+  task automatic alloc_after_free_write();
+    logic [31:0] value;
+    logic [31:0] patch;
+    write_reg(ADDR_REFCOUNT, 32'd5);
+    read_refcount(0, value);
+    if (value[18] || value[9:0] != 10'd5 || value[17:10] != 8'd1)
+      fail($sformatf("free row 0 reads %08h after a count write of 5", value));
+
+    stage_changed(0, end_row(8'h11));
+    commit_rows(1, "free row written 5", patch);
+    if (patch[27:20] != 8'd0)
+      fail($sformatf("free row written 5: root at row %0d, not at the free-list head 0",
+                     patch[27:20]));
+    read_refcount(0, value);
+    if (!value[18] || value[9:0] != 10'd1)
+      fail($sformatf("free row written 5: root row 0 reads count %0d live %0d, expected count 1 live 1",
+                     value[9:0], value[18]));
+    if (value[17:10] != 8'd1)
+      fail($sformatf("free row written 5: root row 0 links to %0d after its allocation, not 1",
+                     value[17:10]));
+
+    stage_changed(0, end_row(8'h22));
+    commit_rows(1, "free row written 5, replaced", patch);
+    if (patch[27:20] != 8'd1)
+      fail($sformatf("free row written 5, replaced: root at row %0d, not at row 1", patch[27:20]));
+    expect_row(0, 1'b0, 0, "free row written 5, replaced");
+    expect_free(patch, 255, "free row written 5, replaced");
+  endtask
+
+  // one trial per hclk offset of the count update after the COMMIT write.
+  // the first graph's root names a leaf once and the second graph drops
+  // both. an update that lands before the leaf's decrement leaves it live,
+  // and one that lands after leaves it free with a count of 3, which the
+  // next patch that takes it must clear.
+  task automatic alloc_release_sweep(input bit add);
+    logic [31:0] value;
+    logic [31:0] patch;
+    logic [127:0] root_row;
+    string name;
+    string label;
+    int root;
+    int row;
+    int early;
+    int late;
+    int last_early;
+    int first_late;
+    name = add ? "REFADD" : "REFCOUNT";
+    early = 0;
+    late = 0;
+    last_early = -1;
+    first_late = -1;
+    chain_patches = 0;
+    root_row = end_row(8'h31);
+    root_row[114] = 1'b0;
+    root_row[87:80] = 8'd1;
+    root_row[117] = 1'b1;
+    root_row[120] = 1'b1;
+
+    for (int offset = 0; offset < ALLOC_OFFSETS; offset++) begin
+      label = $sformatf("%s of 3 at %0d hclk", name, offset);
+      core_reset_pulse(20.0);
+      wait_core_up();
+      check_empty_table();
+
+      // root and leaf
+      stage_changed(0, root_row);
+      stage_changed(1, end_row(8'h32));
+      commit_rows(2, label, patch);
+      root = int'(patch[27:20]);
+      read_refcount(root, value);
+      row = int'(value[17:10]);
+      expect_row(root, 1'b1, 1, label);
+      expect_row(row, 1'b1, 1, label);
+
+      // replacement, update swept over the release
+      stage_changed(0, end_row(8'h22));
+      write_reg(ADDR_COMMIT, 32'd1);
+      wait_hclk(offset);
+      if (add)
+        write_reg(ADDR_REFADD + 12'(4 * row), 32'd3);
+      else
+        write_reg(ADDR_REFCOUNT + 12'(4 * row), 32'd3);
+      wait_patch_idle();
+      read_reg(ADDR_PATCH, patch);
+      if (patch[6:4] != 3'd0)
+        fail($sformatf("%s: graph B ended with result %0d", label, patch[6:4]));
+      expect_row(root, 1'b0, 0, label);
+
+      read_refcount(row, value);
+      if (value[18] && value[9:0] == (add ? 10'd3 : 10'd2)) begin
+        early++;
+        last_early = offset;
+        expect_free(patch, 254, label);
+      end else if (!value[18] && value[9:0] == 10'd3) begin
+        late++;
+        if (first_late < 0)
+          first_late = offset;
+        expect_free(patch, 255, label);
+        take_free_row(row, label);
+        stage_changed(0, end_row(8'h23));
+        commit_rows(1, {label, ", replaced"}, patch);
+        expect_row(row, 1'b0, 0, {label, ", replaced"});
+        expect_free(patch, 255, {label, ", replaced"});
+      end else
+        fail($sformatf("%s: row %0d ends with count %0d live %0d", label, row, value[9:0],
+                       value[18]));
+    end
+
+    $display("NOTE %s against the release: %0d trials before the decrement, %0d after, last before at %0d, first after at %0d hclk cycles",
+             name, early, late, last_early, first_late);
+    $display("NOTE %s: %0d chain patches took the %0d freed rows", name, chain_patches, late);
+    if (early == 0 || late == 0)
+      fail($sformatf("%s sweep never straddled the release", name));
+  endtask
+
+  // after a drain and a core reset, with no traffic, so the commits leave
+  // the graph generations alone
+  task automatic refcount_alloc_cases();
+    drain();
+    core_reset_pulse(20.0);
+    wait_core_up();
+    check_empty_table();
+    alloc_after_free_write();
+    alloc_release_sweep(1'b0);
+    alloc_release_sweep(1'b1);
   endtask
 
   // top
