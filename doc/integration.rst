@@ -7,8 +7,11 @@ in the ingress pipe of the switch. It has two clocks, ``clk`` at 1.111 ns and
 an AHB-Lite slave and sixteen scan chains. Ports and registers are described
 in Volturno-PRS interface (Ports, Registers). The figures in this document
 are from the final database and the views of run 14, the release run of
-release 1.2 (commit ``a0eb2f4``), unless a figure names another run. Run 13
-is the release run of release 1.1 (commit ``d9a7c1b``). Figures that rest
+release 1.2 (commit ``a0eb2f4``), unless a figure names another run. The
+clock insertion figures and table are from run 17, the release run of
+release 1.3 (commit ``d6113ec``), whose other figures have not been carried
+into this document yet. Run 13 is the release run of release 1.1 (commit
+``d9a7c1b``). Figures that rest
 on the memories' typical-only views are estimates, and are marked so.
 
 Outline and pins
@@ -153,20 +156,19 @@ of its own in the west strip. Both are ordinary inputs. The block contains
 the whole tree, and the top delivers each clock to its pin with the top's
 own latency.
 
-At the slow corner ``clk`` reaches its 15,887 register and memory clock
-pins between 270.5 and 329.9 ps after the pin, and ``hclk`` its 95 between
-60.4 and 65.7 ps (``make insertion-table``). The project's clock tree script
-also counts the ``BUFx2_ASAP7_75t_R`` that the budgets put in front of every
-input, clock pins included, and gives 286.6 to 346.0 ps on the same
-database and parasitics, 16.1 ps more on ``clk``. The specification asks
-for 350 ps of insertion and 80 ps of skew. Run 14 meets both with or
-without the driver, with a skew of 59.4 ps on ``clk``.
+In run 17, at the slow corner, ``clk`` reaches its 15,887 register and
+memory clock pins between 254.9 and 311.3 ps after the pin, and ``hclk`` its
+95 between 59.1 and 77.7 ps (``make insertion-table``). The project's clock
+tree script also counts the ``BUFx2_ASAP7_75t_R`` that the budgets put in
+front of every input, clock pins included, and gives 327.6 ps of insertion
+on the same database and parasitics, 16.3 ps more on ``clk``. The
+specification asks for 350 ps of insertion and 80 ps of skew. Run 17 meets
+both with or without the driver, with a skew of 56.4 ps on ``clk``.
 
-The memories' clock pins are built to arrive 20 ps before the mean of their
-tile's registers. The ECO stage may then move a memory later, and in run 14
-the memories lead their tiles by 0.0 to 22.3 ps at SS (the ECO stage's
-check, whose memory arrivals the final database repeats). The table memory
-of ``g_engine[4]`` arrives at its tile's mean.
+The memories' clock pins are built to arrive 25 ps before the mean of their
+tile's registers, and the ECO balances them again on the extracted
+parasitics. In run 17 the memories lead their tiles by 15.2 to 28.1 ps at
+SS (the clock tree script on the final database).
 
 The table below gives the insertion at each memory clock pin and, for each
 port bus, the least and greatest arrival at the registers that the port

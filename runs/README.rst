@@ -397,8 +397,26 @@ the runs are of the committed RTL.
        insertion 318.1 ps, skew 48.4 ps, release targets 10 of 11 (hold
        buffers on memory inputs 5,172 missed)
 
-``routed.png`` shows the final database of run 14 (clock buffers orange,
+   * - ``17_release.rst``
+     - 3f5d280, checkout moved to d6113ec (testbench and documents only)
+       during detailed routing
+     - sign-off, in one make
+     - +20.1
+     - 0.0
+     - +2.8
+     - 0 (50 extra iterations)
+     - 0
+     - 10,670
+     - SIGNOFF PASS (28 checks, six not applicable); clock tree
+       insertion 327.6 ps, skew 56.4 ps; 28.097 mW standard cells,
+       10.432 mW clock network; release targets 9 of 11
+       (hold buffers on memory inputs 5,267 and skew before the ECO
+       62.6 ps missed), so ``make signoff`` exits with an error; other own
+       scripts pass
+
+``routed.png`` shows the final database of run 17 (clock buffers orange,
 clock gates red, memories blue); ``placed.png`` shows run 05 after global
-routing. ``clock_nets_14.png`` and ``clock_nets_15.png`` show the clock nets
-of runs 14 and 15 by level (``scripts/layout_png.py --clock``).
+routing. ``clock_nets_14.png``, ``clock_nets_15.png`` and
+``clock_nets_17.png`` show the clock nets of runs 14, 15 and 17 by level
+(``scripts/layout_png.py --clock``).
 
